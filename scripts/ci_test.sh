@@ -54,6 +54,11 @@ scripts/occ_sim/run.sh --broken wait >> build/ci_occ.log 2>&1 && status=1
 scripts/occ_sim/run.sh --broken pulses >> build/ci_occ.log 2>&1 && status=1
 grep -E "OCC SIM" build/ci_occ.log
 
+# Unknown control outputs after reset, on the RTL and on a broken copy
+scripts/xcheck/run.py --out build/ci_xcheck > build/ci_xcheck.log 2>&1 || status=1
+scripts/xcheck/run.py --out build/ci_xcheck --broken >> build/ci_xcheck.log 2>&1 && status=1
+grep -E "XCHECK" build/ci_xcheck.log
+
 if [ $status -ne 0 ]; then
     echo "CI FAIL"
     exit 1
