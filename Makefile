@@ -88,7 +88,7 @@ $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/monal_dfe/route.tcl $(CONFIG)
 
 final: $(BUILD)/6_final.odb $(BUILD)/reports/6_final.png
 
-$(BUILD)/6_final.odb: $(BUILD)/5_route.odb flow/monal_dfe/final.tcl
+$(BUILD)/6_final.odb: $(BUILD)/6_eco.odb flow/monal_dfe/final.tcl
 	$(RUN) $(BUILD)/logs/6_final.log $(OPENROAD) flow/monal_dfe/final.tcl
 
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl
@@ -110,10 +110,16 @@ CLOCK_ODB ?= $(BUILD)/6_final.odb
 clock-report:
 	ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_report.tcl
 
-signoff: gds
-	signoff run signoff/monal_dfe.toml -j $(THREADS) --out $(ROOT)/build/signoff_full
-	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/clock_report.tcl
-	ODB=$(BUILD)/6_final.odb $(OPENROAD) scripts/vt_share.tcl
+# The command's verdict and the own checks are both reported before make
+# stops on either.
+SIGNOFF_OUT := $(ROOT)/build/signoff_full
+
+signoff: views eco
+	status=0; \
+	signoff run signoff/monal_dfe.toml -D build=$(patsubst $(ROOT)/%,%,$(BUILD)) -j $(THREADS) \
+	    --out $(SIGNOFF_OUT) || status=1; \
+	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/own_checks || status=1; \
+	exit $$status
 
 # One session a mode and corner, so that no view mixes corners
 VIEW_MODES   := func shift capture
@@ -130,7 +136,7 @@ $(BUILD)/views/monal_dfe_%.lib: $(BUILD)/6_final.odb flow/monal_dfe/views.tcl $(
 # Continuous integration
 # ============================================================================
 
-.PHONY: test check-chains occ-sim
+.PHONY: test check-chains occ-sim shift-sim xcheck xcheck-netlist
 
 # The README's test command: vectors, function checks, the flow to global
 # placement with its checks, the early sign-off and the OCC simulation.
@@ -144,6 +150,21 @@ occ-sim:
 	scripts/occ_sim/run.sh
 	! scripts/occ_sim/run.sh --broken wait
 	! scripts/occ_sim/run.sh --broken pulses
+
+# Scan shift through every chain, and unknown control outputs after reset
+NETLIST ?= $(BUILD)/6_final.v
+
+shift-sim:
+	scripts/shift_sim/run.py $(NETLIST)
+	! scripts/shift_sim/run.py --broken swap $(NETLIST)
+	! scripts/shift_sim/run.py --broken tie $(NETLIST)
+
+xcheck:
+	scripts/xcheck/run.py
+	! scripts/xcheck/run.py --broken
+
+xcheck-netlist:
+	scripts/xcheck/run.py $(NETLIST)
 
 # ============================================================================
 # ECO: hold repair by mode on the routed database

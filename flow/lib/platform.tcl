@@ -33,5 +33,31 @@ proc corner_libs {corner vt} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib]
 }
 
+# The kit's ICG arcs carry the condition (ENA) + (!ENA * SE), under which
+# OpenSTA stops every clock through an OCC once test_mode or scan_en is held
+# by case analysis. Timing sessions read copies of the SEQ files without that
+# condition, as sign-off does.
+proc gate_free_copy {lib} {
+    global build
+    set copy $build/timing_lib/[file tail $lib]
+    if {[file exists $copy]} {
+        return $copy
+    }
+    file mkdir $build/timing_lib
+    set handle [open $lib r]
+    set text [read $handle]
+    close $handle
+    set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {[regsub -all $pattern $text {\1} text] == 0} {
+        error "no ICG arc condition in $lib"
+    }
+    set partial $copy.[pid]
+    set handle [open $partial w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $partial $copy
+    return $copy
+}
+
 set tap_cell  TAPCELL_ASAP7_75t_R
 set site_name asap7sc7p5t

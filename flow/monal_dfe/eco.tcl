@@ -15,32 +15,6 @@ set reports $build/reports
 # Libraries
 # ============================================================================
 
-# The kit's ICG arcs carry the condition (ENA) + (!ENA * SE), under which
-# OpenSTA stops every clock through an OCC once test_mode or scan_en is held
-# by case analysis. Each session reads copies of the SEQ files without that
-# condition, as sign-off does.
-proc gate_free_copy {lib} {
-    global build
-    set copy $build/eco_lib/[file tail $lib]
-    if {[file exists $copy]} {
-        return $copy
-    }
-    file mkdir $build/eco_lib
-    set handle [open $lib r]
-    set text [read $handle]
-    close $handle
-    set pattern {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
-    if {[regsub -all $pattern $text {\1} text] == 0} {
-        error "no ICG arc condition in $lib"
-    }
-    set partial $copy.[pid]
-    set handle [open $partial w]
-    puts -nonewline $handle $text
-    close $handle
-    file rename -force $partial $copy
-    return $copy
-}
-
 suppress_message STA 1111
 suppress_message STA 1212
 suppress_message STA 1140
@@ -83,6 +57,16 @@ if {$round eq "extract"} {
 set mode $::env(ECO_MODE)
 read_db $build/$input
 set_flow_dont_use
+
+# Fillers come out ahead of the estimate, so that the new cells find room and
+# no edit invalidates the parasitics before repair reads them.
+set fill_cells {}
+foreach tag {L R SL} {
+    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
+if {$round eq "repair"} {
+    remove_fillers
+}
 
 # The SDC files are sourced. Under read_sdc, an exception set inside one of
 # common.sdc's procedures stops the session while OpenSTA looks for its line.
@@ -140,12 +124,26 @@ if {$round eq "check"} {
 report_mode_slack $reports/6_eco_${mode}_before.rpt $mode before
 lassign [mode_slack max ss] setup_wns_before setup_tns_before
 
+# A mode that already meets hold with its margin leaves the database as it is,
+# which saves an incremental route.
+set hold_margin 5.0
+set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
+    set wns [lindex [mode_slack min $corner] 0]
+    expr {$wns eq "NA" ? 1e9 : $wns}
+}]]
+if {$hold_worst >= $hold_margin} {
+    puts "hold met in $mode with [format %.1f $hold_worst] ps, no repair"
+    file copy -force $reports/6_eco_${mode}_before.rpt $reports/6_eco_${mode}_repaired.rpt
+    filler_placement $fill_cells
+    global_connect
+    save_stage $::env(ECO_OUTPUT)
+    exit
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
 
-# Fillers come out, so that the new cells find room.
-remove_fillers
 set block [ord::get_db_block]
 
 # Every placed cell as it stands before repair
@@ -159,7 +157,6 @@ global_route -start_incremental
 
 # The margin covers the gap between these estimates and sign-off's own
 # extraction, which was a few picoseconds on the routed block.
-set hold_margin 5.0
 repair_timing -hold -hold_margin $hold_margin
 
 # Hold buffers may sit on paths that also have setup checks in this mode.
@@ -241,18 +238,12 @@ puts "[dict size $touched] nets rerouted"
 
 global_route -end_incremental -congestion_report_file $reports/6_eco_${mode}_congestion.rpt
 
-set fill_cells {}
-foreach tag {L R SL} {
-    lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
-}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
 set_routing_layers -signal $route_layer_min-$route_layer_max
 detailed_route \
-    -bottom_routing_layer $route_layer_min \
-    -top_routing_layer $route_layer_max \
     -output_drc $reports/6_eco_${mode}_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1

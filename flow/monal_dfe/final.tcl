@@ -8,7 +8,7 @@ source $root/flow/lib/tree.tcl
 source $root/flow/lib/outline.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 6_eco.odb
 set reports $build/reports
 
 # ============================================================================

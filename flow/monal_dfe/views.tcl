@@ -17,6 +17,9 @@ suppress_message STA 1111
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
     foreach lib [corner_libs [string toupper $corner] $vt] {
+        if {[string match *_SEQ_* [file tail $lib]]} {
+            set lib [gate_free_copy $lib]
+        }
         read_liberty $lib
     }
 }
@@ -25,8 +28,10 @@ read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
 set ::clock_tree_built 1
-read_sdc $root/constraints/common.sdc
-read_sdc $root/constraints/$mode.sdc
+# Sourced, since read_sdc stops on an exception set inside one of
+# common.sdc's procedures while it looks for the line.
+source $root/constraints/common.sdc
+source $root/constraints/$mode.sdc
 
 # The driving cell would be counted into every arc of the model, so the
 # view is written with ideal drivers and the next level adds its own.
