@@ -81,19 +81,21 @@ set corner_cap_size     12.0
 # Power grid
 # ============================================================================
 
-# M5 at twice the kit's pitch leaves more M3 and M4 free of via stacks. M6
-# keeps the kit's 5.4 um, so that every 6 um SRAM has a strap of each net
-# across it. M7 and M8 are added above the kit's grid, which ends on M6.
+# M5 at twice the kit's pitch leaves more M3 and M4 free of via stacks. M6 at
+# half the kit's pitch and M7 at 5.4 um keep the SRAMs' drop within the
+# limit, since each SRAM draws its current through the few straps above it.
+# M7 and M8 are added above the kit's grid, which ends on M6.
 set rail_width          0.018
 set rail_pitch          0.54
 set m5_width            0.12
 set m5_pitch            10.8
 set m6_width            0.288
-set m6_pitch            5.4
+set m6_pitch            2.7
 set m7_width            0.544
-set m7_pitch            21.6
+set m7_pitch            5.4
 set m8_width            1.6
 set m8_pitch            21.6
+set sram_m5_pitch       1.2
 
 # V6 cuts at the kit default spacing break V6.S.1-2-3.
 set m6_m7_cut_pitch     {0.34 0.08}

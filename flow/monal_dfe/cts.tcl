@@ -57,9 +57,10 @@ foreach occ {u_occ_mod u_occ_dsp} {
     }
 }
 
-# Double width and spacing on the trunks only. The builder's own rule is
-# left off because repair after the tree then stops with ODB-0445.
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
+# Double spacing on the trunks only. Double width left some 200 RECTONLY
+# markers on M4 and M5 that the router did not clear, and the builder's own
+# rule is left off because repair after the tree then stops with ODB-0445.
+create_ndr -name clock_trunk -spacing {*2}
 set trunk_rule [[ord::get_db_block] findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} {
     error "clock_trunk rule missing"

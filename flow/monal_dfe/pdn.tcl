@@ -50,7 +50,7 @@ define_pdn_grid -name sram -macro -cells $macro_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] \
     -voltage_domains CORE -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 \
-    -pitch 2.4 -offset 0.6
+    -pitch $sram_m5_pitch -offset 0.6
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
