@@ -98,4 +98,13 @@ without taps.
      - +5.0
      - 0
      - 11,959, 2,930, 2,405, 902 and 656 after iterations 0 to 4
-     - 
+     -
+   * - 08
+     - 3 taps (commit 694700f)
+     - detailed route, stopped after 12 iterations
+     - +0.5 / +135.8 (global route)
+     - 0
+     - +5.1
+     - 0
+     - 11,468 to 216 after iterations 0 to 11, of which 205 RECTONLY on clock trunks
+     - 7,512

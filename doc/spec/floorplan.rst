@@ -141,8 +141,9 @@ test ports are on the north edge.
 Power grid
 ----------
 
-The grid is listed in the following table. M5 and M6 follow the kit's grid,
-M7 and M8 are added above it, and the M8 straps carry the block's supply pins.
+The grid is listed in the following table. M5 follows the kit's grid at twice
+its pitch, M6 is twice as dense as the kit's, M7 and M8 are added above it, and
+the M8 straps carry the block's supply pins.
 
 .. list-table::
    :header-rows: 1
@@ -160,23 +161,32 @@ M7 and M8 are added above it, and the M8 straps carry the block's supply pins.
    * - M5
      - vertical
      - 0.12
-     - 10.8
-     - straps; also join the SRAMs' M4 supply pins
+     - 10.8 (1.2 over the SRAMs)
+     - straps; over the SRAMs they join the M4 supply pins
    * - M6
      - horizontal
      - 0.288
-     - 5.4
-     - straps; every 6 um SRAM has one of each net across it
+     - 2.7
+     - straps; every 6 um SRAM has two of each net across it
    * - M7
      - vertical
      - 0.544
-     - 21.6
-     - joins M6 and M8 and leaves most M7 tracks to signals
+     - 5.4
+     - joins M6 and M8
    * - M8
      - horizontal
      - 1.6
      - 21.6
      - top straps and supply pins
+
+Each SRAM draws about 6.8 mA at 0.7 V (its Liberty power and the 2 mW that
+the specification adds), which is as much as 2,000 logic cells in 88 um2. With
+the kit's M6 pitch and M7 every 21.6 um, that current reached M7 through one or
+two M6 straps, and the drop at the SRAMs was 8.6% on VDD and 9.1% on VSS
+against about 2% in the logic. Halving the M6 pitch, placing M7 every 5.4 um
+and the SRAM M5 straps every 1.2 um brought the same analysis to 2.1% on both
+rails (run 08 in ``runs/``). Signal routing uses under 1% of M6 and M7, so the
+denser straps cost no routing resource that the block needs.
 
 The M6 to M7 vias use a cut pitch of 0.34 by 0.08 um, because the default
 arrays break the V6 spacing rule. The static drop is judged by the sign-off
