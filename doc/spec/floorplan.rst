@@ -220,3 +220,38 @@ flip-flops on clk_mod, 888 or 889 on clk_dsp and 284 on hclk, against a longest
 chain of 1,135 for the planned split. ``scripts/check_chains.tcl`` traces each
 chain on the database and fails on a chain that mixes domains or passes a
 synchronizer stage.
+
+The chains are flushed in a shift simulation on the final netlist
+(``scripts/shift_sim/run.py``, Icarus with the kit's cell models). A run-length
+pattern enters all eight chains at once, and each chain's length and inversion
+parity are measured at scan_out and compared with a structural trace of the
+netlist. Because SDFHx1 has only QN, a chain inverts once for each flop whose
+QN drives the next scan input directly, so the parity is part of the check.
+
+Routing and hold repair
+-----------------------
+
+Fillers of all three thresholds are placed before detailed routing, so the
+router sees the final rows. Signals route on M2 to M7, and the clock trunks
+carry a rule of double spacing at the standard width. Double width was tried
+first, but a wide wire joined to a standard via is not a rectangle, and the
+kit's RECTONLY rule on M1 to M5 then left markers that the router did not clear.
+
+The flow repairs timing with one merged SDC, in which test_mode and scan_en are
+free. Hold in the three mode SDCs is then repaired on the routed database by an
+ECO stage, one mode after another (func, shift, capture). Each round reads
+the previous round's extracted parasitics, inserts hold buffers with a margin
+of 5 ps, legalizes only the new cells, removes the wires of every net on a new
+or moved cell and routes them again incrementally. A mode that already meets
+hold leaves the database unchanged. The test-port paths need this stage,
+because the flow SDC times them against functional clocks.
+
+Four-state check
+----------------
+
+``scripts/xcheck/run.py`` simulates the block in Icarus with all three resets
+applied and released and the test ports at their functional values. out_valid,
+HREADYOUT and HRESP must be 0 or 1 at every sampling edge for 400 hclk cycles,
+and reads of ID, CTRL, CANCEL and STATUS must return their reset values. It
+runs on the RTL in CI and on the final netlist under ``make signoff``. out_i,
+out_q and scan_out are data and are not checked.
