@@ -242,8 +242,11 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
+# The router clears a repair's new wires in its first few iterations. Later
+# ones only revisit markers it cannot clear, at about a minute each.
 set_routing_layers -signal $route_layer_min-$route_layer_max
 detailed_route \
+    -droute_end_iter 10 \
     -output_drc $reports/6_eco_${mode}_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
