@@ -173,10 +173,12 @@ xcheck-netlist:
 .PHONY: eco
 
 # Extraction runs in its own session, one repair session follows a mode, and
-# every mode is checked on the routed and on the repaired database.
+# every mode is checked on the routed and on the repaired database. The shift
+# round leaves its nets to the capture round's router, and the capture round
+# times the shift round's new nets from placement.
 ECO_SCRIPT := flow/monal_dfe/eco.tcl
 ECO_MODES  := func shift capture
-ECO_SPEF   := $(addprefix $(BUILD)/,5_route.spef 6_1_eco_func.spef 6_2_eco_shift.spef 6_eco.spef)
+ECO_SPEF   := $(addprefix $(BUILD)/,5_route.spef 6_1_eco_func.spef 6_eco.spef)
 ECO_CHECKS := $(foreach stem,5_route 6_eco,$(foreach mode,$(ECO_MODES),$(BUILD)/reports/$(stem)_check_$(mode).rpt))
 
 eco: $(BUILD)/reports/6_eco_slack.rpt
@@ -190,11 +192,12 @@ $(BUILD)/6_1_eco_func.odb: $(BUILD)/5_route.spef constraints/common.sdc constrai
 	    $(RUN) $(BUILD)/logs/6_1_eco_func.log $(OPENROAD) $(ECO_SCRIPT)
 
 $(BUILD)/6_2_eco_shift.odb: $(BUILD)/6_1_eco_func.spef constraints/shift.sdc
-	ECO_ROUND=repair ECO_MODE=shift ECO_INPUT=6_1_eco_func.odb ECO_OUTPUT=6_2_eco_shift.odb \
+	ECO_ROUND=repair ECO_MODE=shift ECO_INPUT=6_1_eco_func.odb ECO_OUTPUT=6_2_eco_shift.odb ECO_ROUTE=0 \
 	    $(RUN) $(BUILD)/logs/6_2_eco_shift.log $(OPENROAD) $(ECO_SCRIPT)
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_2_eco_shift.spef constraints/capture.sdc
+$(BUILD)/6_eco.odb: $(BUILD)/6_2_eco_shift.odb $(BUILD)/6_1_eco_func.spef constraints/capture.sdc
 	ECO_ROUND=repair ECO_MODE=capture ECO_INPUT=6_2_eco_shift.odb ECO_OUTPUT=6_eco.odb \
+	    ECO_PARASITICS=6_1_eco_func.spef \
 	    $(RUN) $(BUILD)/logs/6_3_eco_capture.log $(OPENROAD) $(ECO_SCRIPT)
 
 $(BUILD)/reports/5_route_check_%.rpt: $(BUILD)/5_route.spef constraints/common.sdc constraints/%.sdc

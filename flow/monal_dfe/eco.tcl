@@ -78,8 +78,12 @@ source $root/constraints/$mode.sdc
 # then estimated again from placement, because the estimate is the source.
 set_parasitic_model
 estimate_parasitics -placement
+set parasitics $stem.spef
+if {[info exists ::env(ECO_PARASITICS)]} {
+    set parasitics $::env(ECO_PARASITICS)
+}
 foreach corner {ss ff} {
-    read_spef -corner $corner $build/$stem.spef
+    read_spef -corner $corner $build/$parasitics
 }
 
 # ============================================================================
@@ -241,6 +245,14 @@ global_route -end_incremental -congestion_report_file $reports/6_eco_${mode}_con
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# A round that leaves routing to the next one saves its database with the
+# changed nets on guides only. Each routing round costs about half an hour.
+if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
+    puts "hold buffers [count_prefixed hold]"
+    save_stage $::env(ECO_OUTPUT)
+    exit
+}
 
 # The router clears a repair's new wires in its first few iterations. Later
 # ones only revisit markers it cannot clear, at about a minute each.
