@@ -240,10 +240,13 @@ kit's RECTONLY rule on M1 to M5 then left markers that the router did not clear.
 The flow repairs timing with one merged SDC, in which test_mode and scan_en are
 free. Hold in the three mode SDCs is then repaired on the routed database by an
 ECO stage, one mode after another (func, shift, capture). Each round reads
-the previous round's extracted parasitics, inserts hold buffers with a margin
-of 5 ps, legalizes only the new cells, removes the wires of every net on a new
-or moved cell and routes them again incrementally. A mode that already meets
-hold leaves the database unchanged. The test-port paths need this stage,
+extracted parasitics, inserts hold buffers with a margin of 5 ps, legalizes
+only the new cells and removes the wires of every net on a new or moved cell.
+The func round routes those nets again at once. The shift round leaves them on
+their guides, and the capture round, which estimates them from placement,
+routes both rounds' nets, because every incremental route takes about half an
+hour at this size. A mode that already meets hold leaves the database
+unchanged. The test-port paths need this stage,
 because the flow SDC times them against functional clocks.
 
 Four-state check
