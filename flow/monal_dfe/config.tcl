@@ -63,6 +63,8 @@ set core_margin         1.08
 set macro_master        fakeram7_64x28
 set macro_halo          0.5
 set hold_band_width     4.0
+# One M4 track between the SRAMs of a pair, see floorplan.tcl
+set pair_gap            0.048
 
 # Pins; the outputs use M6 to pass over the SRAMs' M1 to M4 obstruction.
 set pin_layer_h         M4

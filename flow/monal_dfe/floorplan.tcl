@@ -120,10 +120,14 @@ proc pins_on_tracks {y} {
     return [expr {$y + (($track_pitch - ($y + $pin_phase) % $track_pitch) % $track_pitch)}]
 }
 
-# Flush with the east core edge, pairs centred in four equal slots
+# Flush with the east core edge, pairs centred in four equal slots. The
+# upper SRAM's lowest pin lies 0.048 um above its edge, and the lower SRAM's
+# M4 obstruction counts as wide metal, which needs 0.072 um. Abutted, the pair
+# left one marker that detailed routing never cleared, so the two stand one
+# M4 track apart.
 set macro_x [expr {floor(($core_east - $macro_width) / 0.054) * 0.054}]
 set slot [expr {($core_north - $core_south) / 4.0}]
-set pair_height [expr {2 * $macro_height}]
+set pair_height [expr {2 * $macro_height + $pair_gap}]
 set pair_bottom {}
 for {set engine 0} {$engine < 4} {incr engine} {
     set pair_y [expr {$core_south + $engine * $slot + ($slot - $pair_height) / 2.0}]
@@ -131,7 +135,7 @@ for {set engine 0} {$engine < 4} {incr engine} {
 }
 foreach entry $macros {
     lassign $entry engine bank inst
-    set y [pins_on_tracks [expr {[dict get $pair_bottom $engine] + $bank * [$macro_master_db getHeight]}]]
+    set y [pins_on_tracks [expr {[dict get $pair_bottom $engine] + $bank * ([$macro_master_db getHeight] + [to_dbu $pair_gap])}]]
     $inst setOrient R0
     $inst setLocation [to_dbu $macro_x] $y
     $inst setPlacementStatus FIRM
