@@ -92,7 +92,7 @@ $(BUILD)/6_final.odb: $(BUILD)/6_eco.odb flow/monal_dfe/final.tcl
 	$(RUN) $(BUILD)/logs/6_final.log $(OPENROAD) flow/monal_dfe/final.tcl
 
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl
-	PICTURE_ODB=6_final.odb PICTURE_PNG=6_final.png QT_QPA_PLATFORM=offscreen \
+	PICTURE_ODB=6_final.odb PICTURE_PNG=6_final.png PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
 	    $(RUN) $(BUILD)/logs/6_picture.log $(OPENROAD) flow/lib/picture.tcl
 
 gds: $(BUILD)/6_final.gds

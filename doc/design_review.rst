@@ -107,25 +107,28 @@ changes, and budgets. Its findings are listed in the following table.
      - medium
      - Macro-grid halo of 0.5 um or less; a powered band about 4 um wide
        west of the SRAM pins.
-     - Own floorplan check (rails in the gaps); hold-buffer count at the
-       SRAM pins after the tree (not yet run).
+     - Own floorplan check (rails in the gaps). In run 09, 145 SRAM input
+       pins are driven by hold buffers, 129 of which stand in the band.
    * - 10
      - M6 and M8 are both horizontal, so M8 straps joined only by M7 stacks
        reach the grid only where they cross M6 straps.
      - medium
-     - M7 vertical straps at a coarse pitch; M6 to M7 vias at a cut pitch of
-       0.34 by 0.08 um.
-     - Sign-off checks grid and ir (not yet run on a routed database).
+     - M7 vertical straps; M6 to M7 vias at a cut pitch of 0.34 by 0.08 um.
+       The coarse 21.6 um M7 pitch first planned left 8.6% of drop at the
+       SRAMs (run 08), so M7 is at 5.4 um and M6 at 2.7 um.
+     - Sign-off checks grid and ir on the routed block: both pass in run
+       09, with a worst static drop of 2.13%.
    * - 11
      - Four clk_mod chains and three clk_dsp chains give chain lengths 1.66
        times apart.
      - low
      - Chains split by flop count. The first synthesis had more scan flops on
        clk_mod (3,403) than on clk_dsp (2,665), so the split is four chains on
-       clk_mod, three on clk_dsp and one on hclk: 851, 889 and 284 flops at
-       most, against 1,135 for the planned split.
+       clk_mod, three on clk_dsp and one on hclk: 851, 889 and 278 flops at
+       most in run 09, against 1,135 for the planned split.
      - Own chain check on the stitched database (``make check-chains``, and
-       in CI on the global placement).
+       in CI on the global placement); shift simulation of every chain on
+       the final netlist.
 
 2 Second review
 ===============

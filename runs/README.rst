@@ -108,3 +108,12 @@ without taps.
      - 0
      - 11,468 to 216 after iterations 0 to 11, of which 205 RECTONLY on clock trunks
      - 7,512
+   * - 09
+     - 3 taps, new grid (commit 98af8cb)
+     - GDS and full sign-off, without the hold ECO
+     - +20.2 / +164.7 (extracted)
+     - 0
+     - -50.0 in the mode SDCs (ports), +2.2 on register paths
+     - 0
+     - 4
+     - 7,516

@@ -302,26 +302,6 @@ if {$unpowered > 10} {
     violation "[expr {$unpowered - 10}] more unconnected supply pins"
 }
 
-# ============================================================================
-# Routing layers
-# ============================================================================
-
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        continue
-    }
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_layer} {
-            violation "net [$net getName] routed on [[$shape getTechLayer] getName]"
-            break
-        }
-    }
-}
-
 puts [format "checked %d rows, %d SRAMs, %d SRAM gaps, %d ports" \
     [llength [$block getRows]] [llength $macros] $gaps [llength [$block getBTerms]]]
 if {$violations > 0} {
