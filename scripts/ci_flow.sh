@@ -11,7 +11,9 @@ build=build/monal_dfe
 reports=$build/reports
 status=0
 
-make synth floorplan global THREADS="$THREADS"
+# The checks read the legalized placement: global placement may leave a
+# repair buffer at a notch pin, which legalization then moves into a row.
+make synth floorplan global place THREADS="$THREADS"
 
 # Constraints that name nothing
 if grep -hE '^\[WARNING STA-[0-9]+\] .*(not found|no valid objects)' \
@@ -30,16 +32,16 @@ elif grep -E 'unconstrained endpoints|unclocked|combinational loops|generated cl
 fi
 
 # Macros, notch, pins, rails and supplies
-ODB=$build/3_1_global.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
     > $build/logs/check_floorplan.log 2>&1 || status=1
 grep -E '^(violation|PASS|FAIL)' $build/logs/check_floorplan.log || status=1
 
 # Scan chains: one capture domain each, no synchronizer stage
-ODB=$build/3_1_global.odb openroad -no_init -no_splash -exit scripts/check_chains.tcl \
+ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_chains.tcl \
     > $build/logs/check_chains.log 2>&1 || status=1
 grep -E 'chain|PASS|FAIL' $build/logs/check_chains.log | grep -v '^\[' | tail -12 || status=1
 
-ODB=$build/3_1_global.odb openroad -no_init -no_splash -exit scripts/region_util.tcl \
+ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/region_util.tcl \
     > $build/logs/region_util.log 2>&1 || status=1
 grep -vE '^\[|^OpenROAD|^Features|^This program|^Components' $build/logs/region_util.log || true
 
