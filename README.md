@@ -68,7 +68,7 @@ The test command, which CI runs, is
 
 It checks the committed vectors against the model, runs `signoff` on the
 locked limits, the design, the testbench, coverage and mutants, takes the flow
-from RTL through global placement with the floorplan and chain checks, runs
+from RTL through the legalized placement with the floorplan and chain checks, runs
 `signoff --early` on the placed database, simulates both OCCs and runs the
 four-state check on the RTL (each also on broken copies, which must fail).
 `make place` builds the placed database. `make signoff` builds the whole
