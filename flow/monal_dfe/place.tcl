@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# place.tcl : scan swap, global placement and scan stitch
+# place.tcl : scan swap, global placement, stitch and port buffers
 # ----------------------------------------------------------------------------
 
 source $::env(ROOT)/flow/lib/open.tcl
@@ -65,6 +65,10 @@ odb::dbRegion_destroy $fence
 if {$have_scan} {
     scan_stitch $scan_chains
 }
+
+# Port buffers come after stitching, so that the scan ports get theirs too.
+# The flow SDC holds no port by case analysis, so every data port is taken.
+buffer_ports -inputs -outputs
 global_connect
 
 # ============================================================================
