@@ -212,3 +212,107 @@ proc report_overall_slack {file corner} {
     }
     close $handle
 }
+
+# Late arrival (ps) of a clock's rising edge at a pin, at the ss corner;
+# empty where that edge does not reach the pin
+proc ss_clock_arrival {pin clock} {
+    set found ""
+    set vertex [lindex [$pin vertices] 0]
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock} [$path tag] -> corner name]} {
+            continue
+        }
+        if {$corner ne "ss" || $name ne $clock} {
+            continue
+        }
+        set time [expr {[$path arrival] * 1e12}]
+        if {$found eq "" || $time > $found} {
+            set found $time
+        }
+    }
+    $paths finish
+    return $found
+}
+
+# The tree builder balances an OCC's control flops, which sit on the raw
+# clock ahead of the OCC's clock gate, with a chain of delay buffers. The
+# routed tree comes out faster than its estimate while the chain does not, so
+# the chain is cut back until the control flops arrive no later than the
+# earliest sink of the tree behind the OCC.
+proc trim_control_chain {clock occ} {
+    sta::worst_slack_cmd max
+    set control {}
+    set tree_times {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
+            continue
+        }
+        if {[string match $occ.* [$inst getName]]} {
+            lappend control $pin
+        } else {
+            lappend tree_times {*}[ss_clock_arrival $pin $clock]
+        }
+    }
+    if {![llength $control] || ![llength $tree_times]} {
+        error "$occ: no control flops or no tree sinks on $clock"
+    }
+    set tree_min [tcl::mathfunc::min {*}$tree_times]
+
+    # Control flops by the delay buffer nearest to them, which ends a chain
+    set groups [dict create]
+    foreach pin $control {
+        set iterm [sta::sta_to_db_pin $pin]
+        set head ""
+        while {$head eq ""} {
+            set driver ""
+            foreach other [[$iterm getNet] getITerms] {
+                if {[$other isOutputSignal]} {
+                    set driver [$other getInst]
+                }
+            }
+            if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[string match delaybuf* [$driver getName]]} {
+                set head [$driver getName]
+            }
+            set iterm [$driver findITerm A]
+        }
+        dict lappend groups $head $pin
+    }
+    set block [ord::get_db_block]
+    dict for {head pins} $groups {
+        set times [lmap pin $pins {ss_clock_arrival $pin $clock}]
+        if {"" in $times} {
+            error "$occ: a control flop has no $clock arrival"
+        }
+        set late [tcl::mathfunc::max {*}$times]
+        set chain {}
+        if {$head ne ""} {
+            set chain [list $head]
+            foreach name [feed_buffers [[$block findInst $head] findITerm A]] {
+                if {![string match delaybuf* $name]} {
+                    break
+                }
+                lappend chain $name
+            }
+        }
+        set over [expr {$late - $tree_min}]
+        if {$over <= 0 || ![llength $chain]} {
+            puts [format "%s: control flops at %.1f ps, tree from %.1f ps, %d delay buffers kept" \
+                $occ $late $tree_min [llength $chain]]
+            continue
+        }
+        set first [get_pins [lindex $chain end]/A]
+        set step [expr {($late - [ss_clock_arrival $first $clock]) / [llength $chain]}]
+        set count [expr {min([llength $chain], int(ceil($over / $step)))}]
+        set cut [lrange [lreverse $chain] 0 [expr {$count - 1}]]
+        puts [format "%s: control flops at %.1f ps, tree from %.1f ps, %d of %d delay buffers of %.1f ps removed" \
+            $occ $late $tree_min $count [llength $chain] $step]
+        remove_buffers {*}$cut
+    }
+}

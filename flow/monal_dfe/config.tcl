@@ -113,8 +113,8 @@ set place_density       0.70
 
 
 # Synchronizer stages stay plain flops. Chains split by capture domain in
-# proportion to the scan flops (about 3,100 on clk_mod, 2,700 on clk_dsp and
-# 240 on hclk), which gives chains of about 780, 890 and 240 flops.
+# proportion to the scan flops (3,403 on clk_mod, 2,665 on clk_dsp and 278 on
+# hclk), which gives chains of about 850, 890 and 280 flops.
 set scan_enable_port    scan_en
 set scan_exclude        {*sync_stage* *reset_pipe*}
 set scan_chains         {clk_mod {0 1 2 3} clk_dsp {4 5 6} hclk {7}}

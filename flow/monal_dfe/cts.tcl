@@ -46,14 +46,25 @@ attach_macro_clocks $sram_clocks
 
 # The builder treats the OCC's selecting cell as a macro sink and gives it a
 # tree of its own from the port. Those buffers only add insertion ahead of
-# the OCC, so they are taken out. The OCC's control flops keep the delay
-# that balances them with the tree, because they capture test_occ_sel.
+# the OCC, so they are taken out. The OCC's control flops stay balanced
+# with the tree, since the skew limit counts every register of the clock.
 foreach occ {u_occ_mod u_occ_dsp} {
     set select [[ord::get_db_block] findInst $occ.u_clock_mux.u_cell]
     set feed [feed_buffers [$select findITerm A1]]
     puts "$occ: [llength $feed] buffers ahead of the selecting cell removed"
     if {[llength $feed]} {
         remove_buffers {*}$feed
+    }
+}
+
+# The control flops are balanced by a chain of delay buffers that the routed
+# tree, faster than its estimate, would leave behind, so the chain is cut back
+# to the tree's earliest sink.
+set_propagated_clock [all_clocks]
+foreach pass {1 2} {
+    estimate_parasitics -placement
+    foreach {clock occ} {clk_mod u_occ_mod clk_dsp u_occ_dsp} {
+        trim_control_chain $clock $occ
     }
 }
 

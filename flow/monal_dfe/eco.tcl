@@ -135,12 +135,52 @@ set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
     set wns [lindex [mode_slack min $corner] 0]
     expr {$wns eq "NA" ? 1e9 : $wns}
 }]]
+set route_round [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0)}]
+
+# Detailed route of every net that has guides and no wires
+proc route_changes {} {
+    global route_layer_min route_layer_max reports mode
+    set_routing_layers -signal $route_layer_min-$route_layer_max
+    detailed_route \
+        -droute_end_iter 10 \
+        -output_drc $reports/6_eco_${mode}_drc.rpt \
+        -drc_report_iter_step 1 \
+        -verbose 1
+    check_antennas -report_file $reports/6_eco_${mode}_antennas.rpt
+}
+
+proc save_round {} {
+    global reports mode
+    puts "hold buffers [count_prefixed hold]"
+    vt_share $reports/6_eco_${mode}_vt.rpt
+    save_stage $::env(ECO_OUTPUT)
+}
+
+# Signal nets that an earlier round left on guides only
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        if {[$net getWire] eq "NULL"} {
+            incr count
+        }
+    }
+    return $count
+}
+
 if {$hold_worst >= $hold_margin} {
     puts "hold met in $mode with [format %.1f $hold_worst] ps, no repair"
     file copy -force $reports/6_eco_${mode}_before.rpt $reports/6_eco_${mode}_repaired.rpt
     filler_placement $fill_cells
     global_connect
-    save_stage $::env(ECO_OUTPUT)
+    set waiting [unrouted_nets]
+    puts "$waiting nets on guides only"
+    if {$route_round && $waiting > 0} {
+        route_changes
+    }
+    save_round
     exit
 }
 
@@ -211,8 +251,11 @@ check_placement -verbose
 # ============================================================================
 
 # Every net on a new, resized or moved cell loses its wires, so that the
-# router connects it again from the new guides.
-set touched [dict create]
+# router connects it again from the new guides. The router also chooses new
+# access points for the pins of the cells that abut a changed cell, and the
+# old wires of those pins then break the spacing rules on M1 and M2, so the
+# nets of the neighbours within a few sites in the same row are rerouted too.
+set moved_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set moved [expr {![dict exists $placed $name]}]
@@ -221,9 +264,36 @@ foreach inst [$block getInsts] {
         set moved [expr {[[$inst getMaster] getName] ne $master
             || [$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
     }
-    if {!$moved} {
+    if {$moved} {
+        lappend moved_cells $inst
+    }
+}
+
+set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+set rows [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE"} {
         continue
     }
+    dict lappend rows [[$inst getBBox] yMin] $inst
+}
+set reroute_cells $moved_cells
+foreach inst $moved_cells {
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+        continue
+    }
+    foreach other [dict get $rows [$box yMin]] {
+        set other_box [$other getBBox]
+        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
+            lappend reroute_cells $other
+        }
+    }
+}
+puts "[llength $moved_cells] cells changed or moved, [llength [lsort -unique $reroute_cells]] with their neighbours"
+
+set touched [dict create]
+foreach inst [lsort -unique $reroute_cells] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -248,27 +318,17 @@ global_connect
 
 # A round that leaves routing to the next one saves its database with the
 # changed nets on guides only. Each routing round costs about half an hour.
-if {[info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0} {
-    puts "hold buffers [count_prefixed hold]"
-    save_stage $::env(ECO_OUTPUT)
+if {!$route_round} {
+    save_round
     exit
 }
 
 # The router clears a repair's new wires in its first few iterations. Later
 # ones only revisit markers it cannot clear, at about a minute each.
-set_routing_layers -signal $route_layer_min-$route_layer_max
-detailed_route \
-    -droute_end_iter 10 \
-    -output_drc $reports/6_eco_${mode}_drc.rpt \
-    -drc_report_iter_step 5 \
-    -verbose 1
-check_antennas -report_file $reports/6_eco_${mode}_antennas.rpt
+route_changes
 
 # ============================================================================
 # Save
 # ============================================================================
 
-puts "hold buffers [count_prefixed hold]"
-vt_share $reports/6_eco_${mode}_vt.rpt
-
-save_stage $::env(ECO_OUTPUT)
+save_round
