@@ -4,11 +4,25 @@
 
 # Usage: ROOT=. ODB=build/monal_dfe/3_place.odb openroad -exit scripts/check_floorplan.tcl
 # Prints every violation and exits non-zero if there is one.
+# FLOORPLAN_BROKEN=route_layer sets route_layer_max to M8, for the run that
+# must fail.
 
 set root $::env(ROOT)
 source $root/flow/lib/platform.tcl
 source $root/flow/monal_dfe/config.tcl
 source $root/flow/lib/outline.tcl
+
+if {[info exists ::env(FLOORPLAN_BROKEN)] && $::env(FLOORPLAN_BROKEN) ne ""} {
+    switch -- $::env(FLOORPLAN_BROKEN) {
+        route_layer {
+            set route_layer_max M8
+        }
+        default {
+            error "FLOORPLAN_BROKEN=$::env(FLOORPLAN_BROKEN) is not a known setting"
+        }
+    }
+    puts "broken setting: route_layer_max $route_layer_max"
+}
 
 read_db $::env(ODB)
 outline_from_block
@@ -17,8 +31,9 @@ set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 set violations 0
 set tolerance 0.01
 
-# The specification's top signal layer
-set signal_top_layer M7
+# The specification's signal layers
+set signal_bottom_layer M1
+set signal_top_layer    M7
 
 proc violation {message} {
     global violations
@@ -221,9 +236,6 @@ set sides {
     {hclk hresetn ahb_* scan_* test_*}                   north
 }
 set top_layer [layer_number $signal_top_layer]
-if {[layer_number $route_layer_max] > $top_layer} {
-    violation "flow routes signals up to $route_layer_max, above $signal_top_layer"
-}
 
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -274,6 +286,128 @@ foreach bterm [$block getBTerms] {
                     violation "pin $name [format %.1f $distance] um from the inner corner"
                 }
             }
+        }
+    }
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set route_bottom [layer_number $route_layer_min]
+set route_top    [layer_number $route_layer_max]
+if {$route_bottom < [layer_number $signal_bottom_layer] || $route_top > $top_layer} {
+    violation "signal layers $route_layer_min to $route_layer_max, outside $signal_bottom_layer to $signal_top_layer"
+}
+if {$route_bottom > $route_top} {
+    violation "route_layer_min $route_layer_min above route_layer_max $route_layer_max"
+}
+
+# Pin layers within reach of the router, running away from their edge
+set pin_directions {pin_layer_h HORIZONTAL pin_layer_v VERTICAL pin_layer_out HORIZONTAL}
+foreach {setting direction} $pin_directions {
+    set name [set $setting]
+    set level [layer_number $name]
+    if {$level < $route_bottom || $level > $route_top} {
+        violation "$setting $name outside the signal layers $route_layer_min to $route_layer_max"
+    }
+    set actual [[[ord::get_db_tech] findLayer $name] getDirection]
+    if {$actual ne $direction} {
+        violation "$setting $name runs [string tolower $actual], [string tolower $direction] expected"
+    }
+}
+
+set obstruction_top 0
+foreach box [[[ord::get_db] findMaster $macro_master] getObstructions] {
+    set obstruction_top [expr {max($obstruction_top, [[$box getTechLayer] getRoutingLevel])}]
+}
+if {[layer_number $pin_layer_out] <= $obstruction_top} {
+    violation "pin_layer_out $pin_layer_out does not clear the SRAM obstruction"
+}
+
+# A pin on the east edge or the notch's east edge must be on a horizontal
+# layer, and a pin on a north edge on a vertical one, or no track leaves it.
+set pin_layers [list $pin_layer_h $pin_layer_v $pin_layer_out]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            set name [$layer getName]
+            if {$name ni $pin_layers} {
+                violation "pin [$bterm getName] on $name, not one of the pin layers $pin_layers"
+            }
+            set east_edge [expr {abs([microns [$box xMax]] - $die_width) < $tolerance \
+                || (abs([microns [$box xMin]] - $notch_x) < $tolerance && [microns [$box yMax]] <= $notch_y + $tolerance)}]
+            set north_edge [expr {abs([microns [$box yMax]] - $die_height) < $tolerance \
+                || (abs([microns [$box yMin]] - $notch_y) < $tolerance && [microns [$box xMax]] <= $notch_x + $tolerance)}]
+            if {($east_edge && [$layer getDirection] ne "HORIZONTAL") || ($north_edge && [$layer getDirection] ne "VERTICAL")} {
+                violation "pin [$bterm getName] on $name, whose tracks run along its edge"
+            }
+        }
+    }
+}
+
+# Grid straps of the widths set for each layer. The rails follow the rows
+# on M1 and M2; every strap above them runs in its layer's direction.
+set strap_widths [dict create \
+    M1 $rail_width M2 $rail_width M5 $m5_width M6 $m6_width M7 $m7_width M8 $m8_width]
+set rail_layers {M1 M2}
+foreach net {VDD VSS} {
+    set straps {}
+    set crossing {}
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia]} {
+                continue
+            }
+            set layer [$shape getTechLayer]
+            set name [$layer getName]
+            if {![dict exists $strap_widths $name]} {
+                continue
+            }
+            set width [expr {min([$shape getDX], [$shape getDY])}]
+            if {$width != round([dict get $strap_widths $name] * $dbu)} {
+                continue
+            }
+            dict incr straps $name
+            set direction [expr {[$shape getDX] > [$shape getDY] ? "HORIZONTAL" : "VERTICAL"}]
+            if {$name ni $rail_layers && $direction ne [$layer getDirection]} {
+                dict incr crossing $name
+            }
+        }
+    }
+    dict for {name width} $strap_widths {
+        if {![dict exists $straps $name]} {
+            violation "no $net strap of $width um on $name"
+        }
+    }
+    dict for {name count} $crossing {
+        violation "$count $net straps on $name across the layer's direction"
+    }
+}
+
+# The supply pins sit on the top strap layer, above every signal layer.
+foreach net {VDD VSS} {
+    set bterm [$block findBTerm $net]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        violation "no $net supply pin"
+        continue
+    }
+    set layers {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set name [[$box getTechLayer] getName]
+            if {$name ni $layers} {
+                lappend layers $name
+            }
+        }
+    }
+    foreach name $layers {
+        if {[layer_number $name] <= $route_top} {
+            violation "$net pins on $name, among the signal layers $route_layer_min to $route_layer_max"
         }
     }
 }

@@ -36,6 +36,11 @@ ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorpla
     > $build/logs/check_floorplan.log 2>&1 || status=1
 grep -E '^(violation|PASS|FAIL)' $build/logs/check_floorplan.log || status=1
 
+# The same check with a signal layer above M7 must fail on that layer
+FLOORPLAN_BROKEN=route_layer ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+    > $build/logs/check_floorplan_broken.log 2>&1 && status=1
+grep -E '^violation: signal layers' $build/logs/check_floorplan_broken.log || status=1
+
 # Scan chains: one capture domain each, no synchronizer stage
 ODB=$build/3_place.odb openroad -no_init -no_splash -exit scripts/check_chains.tcl \
     > $build/logs/check_chains.log 2>&1 || status=1

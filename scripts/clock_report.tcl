@@ -92,71 +92,97 @@ proc pin_arrivals {pin clock} {
     return $found
 }
 
-# Register and SRAM clock pins behind the OCC. The OCC's own control flops
-# are clocked ahead of its clock gate and are counted apart.
-proc tree_sinks {clock occ} {
-    set sinks {}
-    set raw 0
+# Register and SRAM clock pins of one clock, by group: the tree behind the
+# OCC, the SRAMs on it, and the OCC's control flops, which sit on the raw
+# clock ahead of the OCC's clock gate. All three count against the limits.
+proc clock_sinks {clock occ} {
+    set groups [dict create tree {} sram {} control {}]
     foreach pin [get_pins -of_objects [all_registers -clock $clock] -filter "is_clock"] {
-        set cell [get_full_name [get_cells -of_objects $pin]]
-        set master [get_property [get_cells -of_objects $pin] ref_name]
-        if {[string match ICG* $master]} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} {
             continue
         }
-        if {[string match $occ.* $cell]} {
-            incr raw
-            continue
+        if {[$master isBlock]} {
+            dict lappend groups sram $pin
+        } elseif {[string match $occ.* [$inst getName]]} {
+            dict lappend groups control $pin
+        } else {
+            dict lappend groups tree $pin
         }
-        lappend sinks $pin
     }
-    return [list $sinks $raw]
+    return $groups
 }
 
 # ============================================================================
 # Insertion and skew
 # ============================================================================
 
+# Insertion is the late arrival (OCV derate, worst slew) from the clock port,
+# so the OCC's selecting cell and clock gate are part of it.
 sta::worst_slack_cmd max
 set failures 0
-puts [format "%-8s %-6s %6s %8s %8s %8s %8s  %s" clock corner sinks min_ps mean_ps max_ps skew_ps verdict]
+set row "%-8s %-6s %-8s %6s %8s %8s %8s %8s  %s"
+puts [format $row clock corner group sinks min_ps mean_ps max_ps skew_ps latest]
 foreach {clock occ} {clk_mod u_occ_mod clk_dsp u_occ_dsp} {
-    lassign [tree_sinks $clock $occ] sinks raw
-    set times [dict create ss {} ff {}]
-    set missing 0
-    foreach pin $sinks {
-        set arrivals [pin_arrivals $pin $clock]
-        foreach corner {ss ff} {
-            if {![dict exists $arrivals $corner]} {
-                incr missing
+    set groups [clock_sinks $clock $occ]
+    set gate_pin [get_pins $occ.u_clock_gate.u_icg/GCLK]
+    foreach corner {ss ff} {
+        set all {}
+        set missing 0
+        foreach group {tree sram control} {
+            set values {}
+            set latest ""
+            set latest_time -1e9
+            foreach pin [dict get $groups $group] {
+                set arrivals [pin_arrivals $pin $clock]
+                if {![dict exists $arrivals $corner]} {
+                    incr missing
+                    continue
+                }
+                set time [dict get $arrivals $corner]
+                lappend values $time
+                if {$time > $latest_time} {
+                    set latest_time $time
+                    set latest [get_full_name $pin]
+                }
+            }
+            if {[llength $values] == 0} {
                 continue
             }
-            dict lappend times $corner [dict get $arrivals $corner]
+            lappend all {*}$values
+            set low [tcl::mathfunc::min {*}$values]
+            set high [tcl::mathfunc::max {*}$values]
+            set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+            puts [format $row $clock $corner $group [llength $values] \
+                [format %.1f $low] [format %.1f $mean] [format %.1f $high] \
+                [format %.1f [expr {$high - $low}]] $latest]
         }
-    }
-    foreach corner {ss ff} {
-        set values [dict get $times $corner]
-        if {[llength $values] == 0} {
+        if {[llength $all] == 0} {
             puts [format "%-8s %-6s no clock arrivals" $clock $corner]
             incr failures
             continue
         }
-        set low [tcl::mathfunc::min {*}$values]
-        set high [tcl::mathfunc::max {*}$values]
-        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        if {$missing} {
+            puts "$clock $corner: $missing sink arrivals missing"
+            incr failures
+        }
+        set low [tcl::mathfunc::min {*}$all]
+        set high [tcl::mathfunc::max {*}$all]
+        set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
         set skew [expr {$high - $low}]
         set verdict pass
         if {$high > $insertion_max || $skew > $skew_max} {
             set verdict FAIL
             incr failures
         }
-        puts [format "%-8s %-6s %6d %8.1f %8.1f %8.1f %8.1f  %s" \
-            $clock $corner [llength $values] $low $mean $high $skew $verdict]
+        puts [format $row $clock $corner all [llength $all] [format %.1f $low] \
+            [format %.1f $mean] [format %.1f $high] [format %.1f $skew] $verdict]
+        set gate [pin_arrivals $gate_pin $clock]
+        if {[dict exists $gate $corner]} {
+            puts [format "%-8s %-6s OCC output at %.1f ps" $clock $corner [dict get $gate $corner]]
+        }
     }
-    if {$missing} {
-        puts "$clock: $missing sink arrivals missing"
-        incr failures
-    }
-    puts "$clock: $raw OCC control flops ahead of the OCC, not counted"
 }
 puts [format "limits: insertion %.1f ps, skew %.1f ps, SLVT %.1f %%" $insertion_max $skew_max $slvt_max]
 

@@ -107,7 +107,7 @@ placement with three taps (run 04) filled them as shown.
      - 63.1%
    * - boundary
      - north-east of the inner corner
-     - FIFO
+     - planned for the FIFO, now channel filter cells (see FIFO placement)
      - 63.4%
    * - east
      - the long arm
@@ -137,6 +137,79 @@ rst_mod_n are spread over 20 um of each inner edge of the notch, with clk_mod
 at the inner corner. out_*, clk_dsp and rst_dsp_n are on the east edge, the
 outputs on M6 above the SRAMs' M1 to M4 obstruction. The AHB, hclk, hresetn and
 test ports are on the north edge.
+
+FIFO placement
+--------------
+
+The asynchronous FIFO has no region of its own. The plan put it in the
+boundary region, between the two trees, but an exclusive fence there made
+global placement diverge (GPL-0305, run 02). The FIFO is therefore placed
+freely, and the boundary region holds channel filter cells instead (4,301 in
+run 09).
+
+In the routed block of run 09 the FIFO's 2,447 cells lie north of the
+boundary region, from x = 51.2 to 83.6 um and from y = 84.0 to 111.2 um, with
+their centre at (67.7, 98.6) um. That box takes in the east end of the
+north-west region, the west half of the north region under the AHB slave and
+the north-west corner of the east region. The write side (storage words,
+write pointer and its synchronizers, 476 flip-flops) is centred at (66.1,
+98.0) um, 31 um east of the centre of halfband 2, which writes it. The read
+side (57 flip-flops) is centred 14 um further east, at (79.6, 100.2) um.
+
+Because every path from one side to the other is bounded by one period of
+the capturing clock, with the clock latency ignored, and has no hold check,
+the distance to the channel filter costs only margin on those bounds. The
+worst slack of the paths into, across and out of the FIFO in run 09 is given
+in the following table. It was measured with the func constraints at SS on
+the run's final database and extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Clocks
+     - Endpoints
+     - Bound (ps)
+     - Worst slack (ps)
+   * - storage words to the read data
+     - clk_mod to clk_dsp
+     - 28
+     - 1,017.25
+     - +669.8
+   * - write pointer to its read-side synchronizer
+     - clk_mod to clk_dsp
+     - 5
+     - 1,017.25
+     - +847.7
+   * - write-side flush to its read-side synchronizer
+     - clk_mod to clk_dsp
+     - 1
+     - 1,017.25
+     - +889.6
+   * - read pointer to its write-side synchronizer
+     - clk_dsp to clk_mod
+     - 5
+     - 888.88
+     - +696.3
+   * - clk_dsp reset pipeline to the write-side synchronizer
+     - clk_dsp to clk_mod
+     - 1
+     - 888.88
+     - +599.8
+   * - halfband 2 into the FIFO, setup and hold
+     - clk_mod
+     - 488
+     - 888.88 (period)
+     - +262.3 and +29.6
+   * - FIFO to the channel filter, setup and hold
+     - clk_dsp
+     - 120
+     - 1,017.25 (period)
+     - +397.1 and +32.2
+
+The smallest margin on a crossing bound, +599.8 ps, is more than half of
+either period, so the FIFO is left where the placer puts it. The boundary
+region stays in the region report as a measure of how full that area is.
 
 Power grid
 ----------
@@ -203,7 +276,9 @@ built and then joined to the register tree, so that the SRAMs are clocked with
 their flip-flops rather than on a separate, earlier macro tree. The insertion
 delay from the clock port to the register and SRAM clock pins is at most
 350 ps at SS: 70 ps for the OCC, 250 ps for the tree and 30 ps left. Skew is at
-most 80 ps. ``scripts/clock_report.tcl`` measures both at SS and FF and the
+most 80 ps. The OCCs' control flip-flops, which are clocked from the port
+ahead of the clock gate, are sinks of their clock as well and count against
+both limits. ``scripts/clock_report.tcl`` measures both at SS and FF and the
 SLVT share of all cells.
 
 Scan
@@ -212,12 +287,39 @@ Scan
 The scan flip-flop is SDFHx1, swapped in for every plain flip-flop after the
 floorplan, apart from synchronizer stages, the reset pipelines and the OCCs'
 control flip-flops. After global placement the chains are stitched by location,
-each within one capture domain. The plan's split of three chains on clk_mod and
-four on clk_dsp assumed the clk_dsp domain to be the larger one. The flop counts
-of the first synthesis showed the opposite, so the split is four on clk_mod,
-three on clk_dsp and one on hclk. With three taps the chains hold 850 or 851
-flip-flops on clk_mod, 888 or 889 on clk_dsp and 284 on hclk, against a longest
-chain of 1,135 for the planned split. ``scripts/check_chains.tcl`` traces each
+each within one capture domain.
+
+The eight chains are shared out between the capture domains in proportion to
+their scan flip-flops (``scan_chains`` in the flow settings), and each domain's
+flip-flops are spread evenly over its chains, so that the longest chain, which
+sets the shift time, is as short as the split allows. The plan's split of three
+chains on clk_mod and four on clk_dsp assumed the clk_dsp domain to be the
+larger one. The flop counts of the first synthesis showed the opposite, and
+the split is four chains on clk_mod, three on clk_dsp and one on hclk. The chains of run 09 are
+listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Capture domain
+     - Scan flip-flops
+     - Flip-flops per chain
+   * - 0 to 3
+     - clk_mod
+     - 3,403
+     - 850, 851, 851, 851
+   * - 4 to 6
+     - clk_dsp
+     - 2,665
+     - 888, 888, 889
+   * - 7
+     - hclk
+     - 278
+     - 278
+
+The planned split would have given a longest chain of 1,135 flip-flops on
+clk_mod, against 889 on clk_dsp now. ``scripts/check_chains.tcl`` traces each
 chain on the database and fails on a chain that mixes domains or passes a
 synchronizer stage.
 
