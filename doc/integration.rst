@@ -3,64 +3,333 @@
    integration.rst : notes for chip integration of monal_dfe
    ----------------------------------------------------------------------------
 
-==========================
+===========================
 Monal-DFE integration notes
-==========================
+===========================
+
+.. sectnum::
+   :depth: 2
 
 ``monal_dfe`` is delivered as one hard block with an L-shaped outline that wraps
 its modulator. The modulator fills the notch at the block's south-west corner
-and abuts both inner edges of the notch. This note gives what the chip needs to
-place, supply, clock and test the block. The ports and registers are specified
-in the interface datasheet, and the on-chip clock controllers in the OCC note.
+and abuts both inner edges of the notch, where the modulator data and clk_mod
+enter. This note gives what the chip needs to place, supply, clock and test
+the block. The ports and registers are specified in the interface document,
+and the on-chip clock controllers in the OCC note. Every figure is from run 09,
+the latest full run, and names how it was measured.
 
-1 Placement and abutment
-========================
+Hand-off views
+==============
 
-The notch is 40% of the bounding width and 35% of its height. It carries no
-rows, no cells and no power grid, and the block's own routing keeps out of it
-on every layer, so the modulator can be placed there. The pins sit on the
-edges given in the following table.
+The Makefile builds every view from the checkout into ``build/monal_dfe``.
+``make signoff`` builds them all and then runs the sign-off. The views are
+listed in the following table.
 
 .. list-table::
    :header-rows: 1
+   :widths: 16 30 40 14
+
+   * - View
+     - File
+     - Contents
+     - Target
+   * - GDS
+     - ``6_final.gds``
+     - routed block with the kit's cell layouts. The eight SRAMs are empty
+       cells named ``fakeram7_64x28``, because the kit has no layout for them.
+     - ``make gds``
+   * - LEF abstract
+     - ``6_final.lef``
+     - ``CLASS BLOCK``, size, signal pins, VDD and VSS pins on M8, and
+       obstructions (see the limits at the end of this note)
+     - ``make views``
+   * - Liberty abstract
+     - ``views/monal_dfe_MODE_CORNER.lib``
+     - one timing model for each mode (func, shift, capture) and corner (ss,
+       tt, ff), written with ideal input drivers so that the chip adds its
+       own
+     - ``make views``
+   * - Netlist
+     - ``6_final.v``
+     - flat Verilog with the scan chains, hold buffers, taps and fillers
+     - ``make final``
+   * - SPEF
+     - ``6_final.spef``
+     - extracted parasitics of every signal net
+     - ``make final``
+   * - DEF
+     - ``6_final.def``
+     - routed design
+     - ``make final``
+   * - SDC
+     - ``views/monal_dfe_MODE.sdc``
+     - constraints of each mode as the SS timing session resolved them, with
+       the reference pins of the port budgets
+     - ``make views``
+
+The kit has one set of extraction rules, so one SPEF serves the slow, typical
+and fast corners. The sign-off run extracts each corner again from the final
+database, and in run 09 its three files matched ``6_final.spef`` apart from
+the date. The source constraints are ``constraints/common.sdc`` with
+``constraints/func.sdc``, ``shift.sdc`` or ``capture.sdc``.
+
+Outline, pins and macros
+========================
+
+The bounding box is 146.016 um wide and 116.910 um tall. The notch takes its
+south-west corner, from (0, 0) to (58.428, 41.040) um. It carries no rows, no
+cells and no power grid, and the block's own routing keeps out of it on every
+layer, so the modulator can be placed there against both inner edges. The
+pins are given in the following table. Each pin lies wholly inside the die,
+0.084 um deep and one wire wide, centred on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 8 38
 
    * - Pins
      - Edge
      - Layer
-   * - ``mod_i0``, ``mod_q0``, ``mod_i1``, ``mod_q1``, ``rst_mod_n``
-     - both inner edges of the notch, spread over about 20 um of each
-     - M4 and M5
+     - Position (um)
    * - ``clk_mod``
-     - inner corner of the notch
-     - M4 or M5
+     - notch, north edge
+     - M5
+     - x = 57.948, at the inner corner
+   * - ``mod_i1``, ``mod_q1``
+     - notch, north edge
+     - M5
+     - x = 36.444 to 56.412
+   * - ``mod_i0``, ``mod_q0``, ``rst_mod_n``
+     - notch, east edge
+     - M4
+     - y = 19.020 to 39.036
    * - ``out_i``, ``out_q``, ``out_valid``
      - east
-     - M6, above the SRAMs
+     - M6
+     - y = 52.304 to 64.592, above the SRAM obstruction
    * - ``clk_dsp``, ``rst_dsp_n``
      - east
      - M4
-   * - AHB-Lite, ``hclk``, ``hresetn``, test ports
+     - y = 58.476 and 57.468
+   * - ``hclk``, ``hresetn``, AHB-Lite
      - north
      - M5
+     - x = 53.196 to 78.252
+   * - ``scan_clk``, ``scan_en``, ``test_mode``, ``test_occ_sel``,
+       ``scan_in``, ``scan_out``
+     - north
+     - M5
+     - x = 82.236 to 87.708
 
-The exact outline and pin positions are in the LEF abstract that the flow
-writes (``make views``). The outline follows the synthesized area, so it is
-re-read from the LEF after each release rather than from this note.
+The block holds eight SRAMs, one sample bank and one coefficient bank for each
+channel engine. They stand in one column against the east edge, in R0, as
+given in the following table (lower-left corners from the DEF). Each is
+14.630 x 6.000 um. In run 09 the two SRAMs of a pair abut.
 
-2 Clocks and timing at the boundary
-===================================
+.. list-table::
+   :header-rows: 1
+
+   * - Instance (under ``u_channel``)
+     - x (um)
+     - y (um)
+   * - ``g_engine[0].u_engine.u_sample_bank.u_ram``
+     - 130.302
+     - 9.456
+   * - ``g_engine[0].u_engine.u_coef_bank.u_ram``
+     - 130.302
+     - 15.456
+   * - ``g_engine[1].u_engine.u_sample_bank.u_ram``
+     - 130.302
+     - 38.112
+   * - ``g_engine[1].u_engine.u_coef_bank.u_ram``
+     - 130.302
+     - 44.112
+   * - ``g_engine[2].u_engine.u_sample_bank.u_ram``
+     - 130.302
+     - 66.720
+   * - ``g_engine[2].u_engine.u_coef_bank.u_ram``
+     - 130.302
+     - 72.720
+   * - ``g_engine[3].u_engine.u_sample_bank.u_ram``
+     - 130.302
+     - 95.616
+   * - ``g_engine[3].u_engine.u_coef_bank.u_ram``
+     - 130.302
+     - 101.616
+
+Clocks
+======
 
 clk_mod, clk_dsp, hclk and scan_clk are mutually asynchronous, and the block
-synchronizes every crossing itself. The modulator launches its data on
-clk_mod with a launch latency matched to this block's insertion delay, so the
-data window of 60 to 310 ps counts from the mean clock arrival at the port
-registers. That arrival is at most 350 ps after the clk_mod pin at SS. The
-output delay budget on clk_dsp is 460 ps, and the AHB-Lite budgets are 1,250 ps
-each way, from the mean clock arrival at the port registers. The Liberty
-abstract of each mode (func, shift, capture) carries these arcs.
+synchronizes every crossing itself. Each fast clock enters its OCC beside its
+pin and then a tree of SLVT buffers. The modulator drives both clk_mod and its
+data. Its data window of 60 to 310 ps counts from this block's mean clk_mod
+arrival at its registers, so the modulator's launch latency behind its clk_mod
+output must match that arrival, as the port timing section gives it.
 
-3 Resets
-========
+The clock figures are given in the following table. Insertion and skew are
+late arrivals at every register and SRAM clock pin behind the OCC or mux
+(``scripts/clock_report.tcl`` for clk_mod and clk_dsp, a timing session on the
+final database for hclk). The mean arrival is the reference of the port
+budgets, taken by the sign-off run midway between early and late arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Insertion, first to last pin (ps)
+     - Skew (ps)
+     - Mean arrival (ps)
+   * - clk_mod
+     - SS
+     - 269.4 to 291.8
+     - 22.5
+     - 258.3
+   * - clk_mod
+     - FF
+     - 158.0 to 178.7
+     - 20.7
+     - 156.4
+   * - clk_dsp
+     - SS
+     - 242.7 to 273.4
+     - 30.7
+     - 231.5
+   * - clk_dsp
+     - FF
+     - 147.2 to 166.9
+     - 19.7
+     - 142.8
+   * - hclk
+     - SS
+     - 185.8 to 197.6
+     - 11.7
+     - 176.7
+   * - hclk
+     - FF
+     - 112.9 to 121.7
+     - 8.8
+     - 108.9
+
+The specification limits insertion to 350 ps and skew to 80 ps for clk_mod and
+clk_dsp at SS, and the datasheet's clocking section derives the budget. The
+OCC's nine control flip-flops in each fast domain run on the raw clock and are
+not in the table. Their clock arrives 351.2 ps (clk_mod) and
+356.5 ps (clk_dsp) after the pin at SS, and they do not exchange data with the
+modulator or the port registers.
+
+Port timing
+===========
+
+Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
+as loaded with 5 fF. The budgets count from the mean clock arrival above (the
+SDC's reference pin), so the modulator data must change between 318 and
+568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
+466 ps at FF. The slack of each interface in the func mode is given in the
+following table. A positive slack is margin that the chip may use beyond the
+budget.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 12 12 12 12
+
+   * - Ports
+     - Budget
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - ``mod_*``
+     - input 60 to 310 ps, clk_mod
+     - +425.7
+     - +488.1
+     - +29.0
+     - +32.0
+   * - ``out_*``
+     - output 460 ps, clk_dsp
+     - +387.5
+     - +457.4
+     - +80.8
+     - +37.5
+   * - AHB-Lite inputs
+     - input 1,250 ps, hclk
+     - +957.4
+     - +1069.9
+     - +41.0
+     - +5.9
+   * - AHB-Lite outputs
+     - output 1,250 ps, hclk
+     - +980.6
+     - +1078.8
+     - +84.5
+     - +42.0
+   * - ``hresetn``
+     - input 1,250 ps, hclk
+     - +638.4
+     - +744.5
+     - +58.4
+     - +18.9
+   * - ``rst_mod_n``, ``rst_dsp_n``
+     - asynchronous, one period of the domain
+     - +837.3
+     - +861.3
+     - none
+     - none
+
+The scan and test ports are timed at 100 MHz in the shift and capture modes,
+as given in the OCC note. In the func mode ``scan_in[7]`` misses hold into the
+first flip-flop of the hclk chain by 40.7 ps at SS and 30.9 ps at FF. That
+path is used only in shift, where it has +12.6 ps at SS and -0.3 ps at FF.
+
+The figures come from timing sessions on the final database of run 09 with
+its SPEF, one corner loaded in each, and they agree with the sign-off report
+wherever both give a figure. The sign-off run also timed TT, which lies
+between the two.
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, whose pins are the horizontal M8
+straps of its grid. Each net has six straps 1.6 um wide at a pitch of 21.6 um,
+as given in the following table. The two lowest straps of each net start east
+of the notch. Below M8 the grid has M7 straps every 5.4 um, M6 every 2.7 um
+and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres, y (um)
+     - x (um)
+   * - VDD
+     - 7.0, 28.6
+     - 59.428 to 144.936
+   * - VDD
+     - 50.2, 71.8, 93.4, 115.0
+     - 1.080 to 144.936
+   * - VSS
+     - 5.08, 26.68
+     - 59.428 to 144.936
+   * - VSS
+     - 48.28, 69.88, 91.48, 113.08
+     - 1.080 to 144.936
+
+The chip's grid must reach every strap from M9 through its own via stacks.
+The sign-off run found a worst static drop of 14.9 mV (2.13%) on VDD and
+14.8 mV (2.11%) on VSS, at the coefficient SRAM of engine 3 in the north-east
+corner, with ideal supplies on the M8 pins. It took the 0.7 V supply, the
+workload's power at TT (61.6 mW, or 88 mA) and each SRAM at 2 mW. These are
+estimates, because the SRAM model is typical only.
+
+The specification allows 3% per rail. The drop of the chip's grid down to the
+M8 pins adds to the block's own, so if 3% is to hold from the chip's supply to
+the cells, the chip's grid may drop at most 0.87% (6.1 mV) on VDD and 0.89%
+(6.2 mV) on VSS at this block. That share shrinks if a later run draws more
+current or drops more inside the block.
+
+Resets
+======
 
 rst_mod_n and rst_dsp_n are asynchronous and active low. Each is held for at
 least 8 cycles of its own clock with the clock running. hresetn must be
@@ -69,19 +338,32 @@ cycles. A reset of one domain alone is allowed at any time. Its effect on the
 others is given in the datasheet, and no port accepts a transfer while the
 logic behind it is in reset.
 
-4 Power
-=======
+Test
+====
 
-The block has one supply pair, VDD and VSS, whose pins are the M8 straps. The
-chip's grid joins them from M9. The specification allows 3% static drop per
-rail for the block, with each SRAM taken at 2 mW. That share is the block's
-own: the drop of the chip's grid down to the M8 pins adds to it, so the chip's
-budget for its own grid at this block is the chip's total limit less the
-block's measured drop.
+The block has eight scan chains, scan_in[7:0] to scan_out[7:0], each within
+one capture domain. test_mode, scan_en and test_occ_sel control the two OCCs as
+described in the OCC note. The block holds no memory BIST, and the SRAMs are
+not on the chains. In functional operation test_mode, scan_en and test_occ_sel
+must be held at 0.
 
-5 Test
-======
+Limits of the run 09 views
+==========================
 
-Eight scan chains, scan_in[7:0] to scan_out[7:0], each within one capture
-domain. test_mode, scan_en and test_occ_sel control the two OCCs as described in
-the OCC note. The block holds no memory BIST; the SRAMs are not on the chains.
+The following points of the run 09 views stand against the plan and are open:
+
+- The LEF abstract is a rectangle of the bounding box. It is written with
+  bloated obstructions, which cover the whole box on every layer that holds a
+  shape. The notch carries a routing obstruction on every layer up to M9, so
+  M9 is covered as well, and the notch is covered on every layer. As written
+  the abstract neither leaves the notch to the modulator nor lets the chip's
+  M9 reach the M8 supply pins. The L outline and a notch free of obstructions
+  are still to be written into it.
+- Hold misses on input-port paths in every mode (up to 50.0 ps at SS) stand
+  in the Liberty and the sign-off, because the hold ECO by mode was stopped in
+  run 09.
+- 31 ports, among them the scan outputs, reach logic without a buffer at the
+  pin.
+- The detailed route has four spacing markers on M4, one at each SRAM pair.
+  A later floorplan leaves one M4 track between the two SRAMs of a pair, so
+  their positions above will change.

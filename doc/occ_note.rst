@@ -7,76 +7,180 @@
 Monal-DFE on-chip clock controllers (DFT)
 =========================================
 
+.. sectnum::
+   :depth: 1
+
 Monal-DFE has two on-chip clock controllers (OCCs), ``u_occ_mod`` on clk_mod
 (1.125 GHz) and ``u_occ_dsp`` on clk_dsp (983.04 MHz). Each sits beside its
-clock pin and feeds its domain's whole clock tree. Every scan flip-flop of the
-block is reached through one of the two OCCs or through the hclk test mux
-``u_hclk_mux``.
+clock pin and feeds its domain's whole tree. Every scan flip-flop is reached
+through one of the two OCCs or through the hclk mux ``u_hclk_mux``, which gives
+the hclk flip-flops scan_clk whenever test_mode is 1. The figures below are
+from the final netlist and database of run 09.
 
-1 Test ports
-============
+Test ports
+==========
 
-The test ports are on the north edge. Their use is given in the following
-table.
+The test ports are on the north edge and are used as given in the following
+table. The tester should drive scan_in and scan_en on the falling edge of
+scan_clk.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 76
 
    * - Port
      - Use
    * - test_mode
-     - 1 for every test mode. Bypasses the reset synchronizers and gives the
-       hclk flip-flops scan_clk.
+     - 1 throughout shift and capture. Gives the hclk flip-flops scan_clk and
+       lets each reset port drive its domain's reset directly.
    * - scan_en
      - 1 to shift. Its fall while test_mode is 1 is the capture request.
    * - test_occ_sel
      - The OCC that fires on a capture request: 0 for clk_mod, 1 for clk_dsp.
+       Set during shift and held until the next shift starts.
    * - scan_clk
      - Shift clock, 100 MHz, and the capture clock of the hclk flip-flops.
    * - scan_in[7:0], scan_out[7:0]
-     - Eight chains. Chains 0 to 3 hold clk_mod flip-flops, 4 to 6 clk_dsp and
-       7 hclk. Each chain holds a single capture domain.
+     - Eight chains, listed below.
+   * - rst_mod_n, rst_dsp_n, hresetn
+     - Held high (inactive) for ordinary patterns. In test_mode rst_mod_n and
+       rst_dsp_n bypass their synchronizers, and hresetn reaches the hclk
+       flip-flops as a synchronous reset, all three timed on scan_clk.
 
-The scan flip-flop is ``SDFHx1``, which has only an inverted output, so the data
-leaving each flip-flop is inverted. A chain with an odd number of flip-flops
-returns the complement of what was shifted in. The chain lengths are printed
-by ``make check-chains`` on the placed database.
+Shift and capture
+=================
 
-2 Capture sequence
-==================
+A pattern is applied as follows. clk_mod and clk_dsp must run throughout, so
+that each OCC has seen scan_en high before it falls.
 
-A pattern is applied as follows.
+1. With scan_en low, raise test_mode while hclk and scan_clk are low. The
+   gates of both OCCs close.
+2. Raise scan_en with scan_clk low, set test_occ_sel, and shift the chains on
+   scan_clk. The longest chain takes 889 cycles (8.9 us).
+3. With scan_clk low, drop scan_en. The selected OCC passes the fall through
+   a two-stage synchronizer on its functional clock, waits 16 cycles and then
+   passes exactly two functional-period pulses. The first leaves the OCC 19 to
+   21 periods after the fall and the second one period later. The other OCC
+   passes no pulse.
+4. Pulse scan_clk if the hclk flip-flops are to capture.
+5. Raise scan_en with scan_clk low, no earlier than 23 functional periods
+   after its fall (20.4 ns for clk_mod, 23.4 ns for clk_dsp), and shift the
+   result out.
 
-1. Set test_mode to 1 and scan_en to 1, and shift the chains on scan_clk.
-   Set test_occ_sel during the shift.
-2. With scan_clk low, drop scan_en. The selected OCC synchronizes the fall on
-   its own functional clock, waits 16 functional cycles, and then passes
-   exactly two functional-period pulses. The first pulse reaches the tree 18 to
-   21 functional periods after scan_en falls. The other OCC passes no pulse.
-3. Pulse scan_clk once if the hclk flip-flops are to capture.
-4. Wait at least 22 functional periods after the fall of scan_en, raise
-   scan_en with scan_clk low, and shift the result out.
+The 16-cycle wait lets scan_en settle at every scan enable and clock-gate SE
+pin before the first pulse. The capture SDC bounds scan_en by one scan_clk
+period (10 ns) from its launching edge, against at least 16.9 ns to the first
+pulse on clk_mod. In run 09 scan_en reached its last SE pin 1.36 ns after the
+port at SS. Paths between clk_mod and clk_dsp are never exercised in capture,
+because only one OCC fires.
 
-Both functional clocks must run during capture. The reset ports drive the
-domain resets directly in test_mode and must be held inactive for a capture.
+Scan chains
+===========
 
-3 Timing of the test signals
-============================
+The chains are given in the following table. The scan flip-flop is
+``SDFHx1``, which has only an inverted output, so a chain returns the
+complement of its input when it passes an odd number of inversions. The
+synchronizer stages, the reset pipelines, the OCCs' control flip-flops and the
+two reset-state flags (80 flip-flops in all) are not scanned.
 
-scan_en reaches every scan flip-flop and every clock-gate SE pin within 10 ns.
-That bound is timed in the capture mode, where scan_en is not held by case
-analysis, and it is shorter than the 16-cycle wait on clk_mod (14.2 ns). So
-every flip-flop has left shift before the first pulse. The shift mode is timed
-at 100 MHz with the scan ports at 50% of scan_clk. Paths between clk_mod and
-clk_dsp are never exercised in capture, because only one OCC fires.
+.. list-table::
+   :header-rows: 1
 
-4 What was checked
-==================
+   * - Chain
+     - Capture domain
+     - Flip-flops
+     - scan_out inverted
+   * - 0
+     - clk_mod
+     - 850
+     - no
+   * - 1, 2, 3
+     - clk_mod
+     - 851 each
+     - yes
+   * - 4, 5
+     - clk_dsp
+     - 888 each
+     - no
+   * - 6
+     - clk_dsp
+     - 889
+     - yes
+   * - 7
+     - hclk (scan_clk in capture)
+     - 278
+     - no
 
-``scripts/occ_sim/run.sh`` simulates both OCCs in Icarus at the nominal clock
-frequencies and counts the pulses per capture request on each output. It also
-runs on two broken copies (a shorter wait and a wrong pulse count) and must
-fail on both. The chain check ``scripts/check_chains.tcl`` traces every chain
-from scan_in to scan_out on the placed database and fails on a chain that
-mixes domains or passes a synchronizer stage. A shift simulation through every
-chain on the final netlist and an ATPG run have not been done yet.
+Scan port timing
+================
+
+The shift mode times every port at 100 MHz, with budgets of 5 ns after the
+mean scan_clk arrival at the block's flip-flops (299.1 ps at SS and 183.4 ps
+at FF). The slack is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports (shift)
+     - Setup SS (ps)
+     - Setup FF (ps)
+     - Hold SS (ps)
+     - Hold FF (ps)
+   * - scan_in[3:0]
+     - +4476.2
+     - +4587.2
+     - +56.7
+     - +10.2
+   * - scan_in[6:4]
+     - +4506.4
+     - +4599.7
+     - +35.3
+     - +10.1
+   * - scan_in[7]
+     - +4566.9
+     - +4626.3
+     - +12.6
+     - -0.3
+   * - scan_out[3:0]
+     - +4458.7
+     - +4560.5
+     - +79.5
+     - +48.2
+   * - scan_out[6:4]
+     - +4498.7
+     - +4576.8
+     - +100.5
+     - +56.4
+   * - scan_out[7]
+     - +4597.0
+     - +4652.9
+     - +71.4
+     - +32.5
+   * - test_occ_sel
+     - +419.9
+     - +604.6
+     - none
+     - none
+
+In capture, scan_en has +3297.7 ps of setup slack at SS against its bound, and
+its hold into the hclk flip-flops misses by 31.6 ps at SS and 23.5 ps at FF.
+These misses and the one on scan_in[7] come from budgets that let the input
+change at the rising edge of scan_clk. Driven on the falling edge, each of
+these inputs has about 5 ns of hold margin. The hold ECO by mode, which is to
+close them in timing as well, was stopped in run 09.
+
+What was run
+============
+
+The chain table comes from ``scripts/check_chains.tcl`` on the final database
+and from the shift simulation ``scripts/shift_sim/run.py`` on the final
+netlist. That simulation flushed every chain with the length and inversion
+that the trace gives, and its copies with two scan inputs swapped and with one
+tied failed. The pulse
+figures come from ``scripts/occ_sim/run.sh``, which simulates the OCC RTL with
+the kit's cell models. It gave two pulses per request on the selected OCC,
+the first 19.0 to 19.4 periods after the fall, and none on the other, and its
+two broken copies failed. The sign-off run's gate-level simulation of the
+testbench's scan-capture test on the final netlist passed. The timing figures
+are from timing sessions on the final database with its SPEF, one corner
+loaded in each, and agree with the sign-off report. No ATPG run has been made.

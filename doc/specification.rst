@@ -78,6 +78,81 @@ Every arithmetic stage rounds half up (half an LSB is added before an
 arithmetic shift) and saturates at its output. Each unit's section gives its
 exact formula, and ``model/monal_model.py`` implements the chain bit for bit.
 
+Characteristics
+===============
+
+The block's main characteristics are given in the following table, with the
+figures of run 09, the latest full run from RTL to GDS. Run 09 did not sign
+off: hold on input-port paths, four router markers at the SRAM pairs and 31
+ports without a buffer stay open. Power and IR drop rest on the SRAMs'
+typical-only model and are estimates. The clocking figures are given in the
+clocking section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 26 30 18
+
+   * - Characteristic
+     - Specification
+     - Run 09
+     - Measured by
+   * - Technology and corners
+     - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
+     - SS, TT and FF with extracted parasitics
+     - sign-off
+   * - Canceller taps (CANCEL_TAPS)
+     - 1 to 3, planned 2
+     - 3
+     - RTL parameter
+   * - Cells after synthesis / placed
+     - about 50,000
+     - 50,321 / 51,265
+     - sign-off
+   * - SRAMs
+     - eight single-port 64x28
+     - eight ``fakeram7_64x28``, 702.2 um2
+     - sign-off
+   * - Standard-cell area
+     - 
+     - 7,516.4 um2
+     - final stage
+   * - Outline (bounding box, notch)
+     - L, notch 40% of the width and 35% of the height
+     - 146.016 x 116.910 um, notch 58.428 x 41.040 um
+     - sign-off
+   * - Utilization of the rows
+     - 53% at the start
+     - 58.6% after routing
+     - final stage
+   * - SLVT share of cells
+     - 25% at most
+     - 2.10%
+     - ``scripts/clock_report.tcl``
+   * - Setup slack at SS, func and capture / shift
+     - 0 or more
+     - +20.2 / +419.9 ps
+     - sign-off
+   * - Hold slack, worst corner, func / shift / capture
+     - 0 or more
+     - -40.7 / -50.0 / -47.9 ps, on input-port paths only (open)
+     - sign-off
+   * - Static IR drop per rail, each SRAM at 2 mW
+     - 3% at most
+     - 2.13% (VDD), 2.11% (VSS), estimate
+     - sign-off
+   * - Power on the workload at TT
+     - 
+     - 61.6 mW, 38.2 mW of it in the SRAMs, estimate
+     - sign-off
+   * - Clock cycles per output at decimation 4
+     - 14.0 at most (clk_dsp)
+     - 13.981
+     - sign-off, bench
+   * - Scan chains
+     - one capture domain each
+     - 8 chains of 278 to 889 flip-flops
+     - ``scripts/check_chains.tcl``
+
 .. include:: spec/modulator_path.rst
 
 .. include:: spec/channel_filter.rst

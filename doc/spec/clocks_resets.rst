@@ -43,24 +43,170 @@ that are idle most cycles sit behind ``dfe_clock_gate``.
      - north edge
      - through the two OCCs and ``u_hclk_mux``
 
-The insertion delay of clk_mod and clk_dsp is at most 350 ps at SS, from the
-port to the register and SRAM clock pins, because the modulator's launch
-latency is matched to it. Of this, 70 ps is the OCC's and 250 ps the tree's,
-which leaves 30 ps. The OCC's functional path is therefore exactly one
-selecting cell and one clock gate. ``u_hclk_mux`` is a ``dfe_clock_mux`` that
-gives the hclk flip-flops scan_clk whenever test_mode is 1.
-
 The selecting cell ``dfe_clock_mux`` is one ``AO22x2_ASAP7_75t_R``
 (``u_cell``), because ASAP7 has no two-input clock multiplexer. Its select
 complement comes from ``INVx1_ASAP7_75t_R`` (``u_select_inv``), which is off
 the clock path. ``dfe_clock_gate`` is one ``ICGx1_ASAP7_75t_R`` (``u_icg``)
-with its SE pin on scan_en, so that every gated bank shifts.
+with its SE pin on scan_en, so that every gated bank shifts. ``u_hclk_mux`` is
+a ``dfe_clock_mux`` that gives the hclk flip-flops scan_clk whenever test_mode
+is 1. The floorplan gives the OCC and mux cells SLVT.
+
+Uncertainty and variation
+-------------------------
+
+The specification sets the setup uncertainty of every clock at 3% of its
+period and the hold uncertainty at 8 ps. Every corner also carries 5% on-chip
+variation (early 0.95, late 1.05 on cells and wires), and the SRAM cells carry
+10%, because their timing model is typical only. The part of each period that
+is left for logic, skew and clock variation is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Setup uncertainty (ps)
+     - Hold uncertainty (ps)
+     - Left for logic and skew (ps)
+   * - clk_mod
+     - 888.9
+     - 26.7
+     - 8
+     - 862.2
+   * - clk_dsp
+     - 1017.3
+     - 30.5
+     - 8
+     - 986.7
+   * - hclk
+     - 2500.0
+     - 75.0
+     - 8
+     - 2425.0
+   * - scan_clk
+     - 10000.0
+     - 300.0
+     - 8
+     - 9700.0
+
+Synthesis maps the clk_mod logic at 700 ps, 189 ps short of the period. That
+keeps room for the uncertainty, the tree's skew, the variation on the clock
+paths and the hold buffers that come after the tree (run 03 in the run
+records). The clk_dsp and hclk logic is mapped at its period.
+
+Insertion delay and skew
+------------------------
+
+The insertion delay of clk_mod and clk_dsp, from the clock port to every
+register and SRAM clock pin behind the OCC, must be at most 350 ps at SS,
+because the modulator launches its data with a latency matched to it. The
+skew across the same pins must be at most 80 ps. The budget gives 70 ps to the
+OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
+therefore exactly one selecting cell and one clock gate, and the tree is built
+of SLVT buffers from a root beside the pin.
+
+The budget and the figures of run 09 are given in the following table. They
+are late arrivals of the rising edge with extracted parasitics and the
+variation above. The tree and total figures come from
+``scripts/clock_report.tcl`` on the final database, and the OCC figures from a
+timing session on the same database with the func SDC, at the clock gate's
+output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity (ps)
+     - Budget at SS
+     - clk_mod SS
+     - clk_dsp SS
+     - clk_mod FF
+     - clk_dsp FF
+   * - OCC, port to clock gate output
+     - 70
+     - 97.9
+     - 97.4
+     - 51.3
+     - 50.8
+   * - of which the selecting cell
+     - 
+     - 33.1
+     - 33.3
+     - 19.3
+     - 19.5
+   * - Tree, gate output to the latest pin
+     - 250
+     - 193.9
+     - 176.0
+     - 127.4
+     - 116.1
+   * - Insertion, port to the latest pin
+     - 350
+     - 291.8
+     - 273.4
+     - 178.7
+     - 166.9
+   * - Margin
+     - 30
+     - 58.2
+     - 76.6
+     - 
+     - 
+   * - Skew
+     - 80
+     - 22.5
+     - 30.7
+     - 20.7
+     - 19.7
+
+The OCC takes about 28 ps more than its share, and two thirds of its delay is
+the clock gate. The tree takes 56 ps (clk_mod) and 74 ps (clk_dsp) less than
+its share, so the insertion keeps 58 ps of margin or more. hclk has no limit
+of its own. In run 09 it passed ``u_hclk_mux`` in 49.4 ps and reached its
+flip-flops 185.8 to 197.6 ps after its port at SS (skew 11.7 ps), and 112.9 to
+121.7 ps at FF (skew 8.8 ps).
+
+The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
+they are not sinks of its tree, and the figures above leave them out. They
+exchange data only with their own OCC's cells and the test ports, never with
+the modulator. In run 09 their branch carries a chain of delay buffers that
+the clock-tree tool inserted (21 on clk_mod), and their clock arrives 351.2 ps
+(clk_mod) and 356.5 ps (clk_dsp) after the port at SS.
+
+The data ports are budgeted from the mean clock arrival at the registers of
+their clock (the SDC's reference pin). That mean is the latency that the
+modulator's launch must match. The sign-off run of run 09 measured it,
+midway between early and late arrival, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - Mean arrival at TT (ps)
+     - Mean arrival at FF (ps)
+     - Largest offset of a port register from the mean at SS (ps)
+   * - clk_mod
+     - 258.3
+     - 191.4
+     - 156.4
+     - 7.3
+   * - clk_dsp
+     - 231.5
+     - 173.4
+     - 142.8
+     - 4.4
+   * - hclk
+     - 176.7
+     - 132.1
+     - 108.9
+     - 4.5
 
 Modes
 -----
 
 The three modes are set by the test ports as given in the following table. The
-SDC of each mode holds test_mode and scan_en by case analysis. In functional
+func and shift SDCs hold test_mode and scan_en by case analysis, and the
+capture SDC holds test_mode only, so that it times scan_en. In functional
 operation test_mode, scan_en and test_occ_sel are 0.
 
 .. list-table::
@@ -105,13 +251,25 @@ two-stage ``dfe_sync`` on the raw clock (``u_scan_en_sync``, cleared while
 test_mode is 0), and the request is taken on the edge after the synchronized
 value falls, but only in the OCC that test_occ_sel selects (0 for clk_mod, 1 for
 clk_dsp). A 5-bit counter then waits 16 functional cycles and opens the gate for
-exactly two. The first pulse reaches the clock tree 18 to 21 functional periods
-after scan_en falls, and the second follows one period later. The other OCC
-passes no pulse.
+exactly two. The other OCC passes no pulse.
+
+The pulse times follow from the edges of the functional clock after the fall
+of scan_en. The synchronizer passes the fall on the second edge, or on the
+third if its first stage resolves late. The request loads the counter on the
+next edge, the pulse flip-flop rises one edge after the count reaches 16, and
+the clock gate passes the next two rising edges. These are the 20th and 21st
+edges after the fall, or the 21st and 22nd. The first pulse therefore leaves
+the OCC 19 to 21 functional periods after scan_en falls, the second follows
+one period later, and the second has ended 22.5 periods after the fall at the
+latest.
 
 The 16-cycle wait gives scan_en time to reach every scan flip-flop and every
-clock-gate SE pin before the first pulse, and the capture SDC times scan_en
-against it. scan_clk stays selected until the synchronized scan_en has fallen.
+clock-gate SE pin before the first pulse. The capture SDC bounds scan_en by
+one scan_clk period (10 ns) from its launching edge to every SE pin and OCC
+synchronizer on clk_mod and clk_dsp, well inside the 19 periods (16.9 ns on
+clk_mod) before the first pulse. In run 09 scan_en reached its last SE pin
+1.36 ns after the port at SS, with 3.30 ns of slack against the bound.
+scan_clk stays selected until the synchronized scan_en has fallen.
 The cell therefore switches to the functional clock only while the gate is
 already closed, and no partial pulse reaches the tree. On the way back, the
 gate opens through its SE pin only while the selected clock is low.
@@ -120,14 +278,18 @@ The tester must keep to the following rules in capture:
 
 - scan_en changes only while scan_clk is low,
 - test_occ_sel is set during shift and held until the next shift starts,
-- the next shift starts no earlier than 22 functional periods after scan_en
-  falls.
+- the next shift starts no earlier than 23 functional periods after scan_en
+  falls (20.4 ns for clk_mod, 23.4 ns for clk_dsp), so that the second pulse
+  has ended.
 
 ``scripts/occ_sim/run.sh`` checks each OCC in Icarus at the nominal clock
 frequencies. It counts, per capture request, the pulses on both OCC outputs,
 and checks their spacing, their width, the wait and the scan_clk pulses in
 shift. ``--broken wait`` and ``--broken pulses`` run the same checks on a copy
-with the wait or the pulse count changed, which must fail.
+with the wait or the pulse count changed, which must fail. In the own checks of
+run 09 each of the four capture requests gave exactly two pulses on the
+selected OCC and none on the other, the first 19.0 to 19.4 periods after the
+fall, and both broken copies failed.
 
 Resets
 ------
