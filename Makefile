@@ -121,16 +121,36 @@ signoff: views eco
 	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/own_checks || status=1; \
 	exit $$status
 
-# One session a mode and corner, so that no view mixes corners
+# One session a mode and corner, so that no view mixes corners, and one
+# for each mode's SDC, which reads the constraints at SS
 VIEW_MODES   := func shift capture
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/monal_dfe_$(mode)_$(corner).lib))
+VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(BUILD)/views/monal_dfe_$(mode).sdc)
 
-views: gds $(VIEW_LIBS)
+.PHONY: check-views
+
+views: gds $(BUILD)/6_final.lef $(VIEW_LIBS) $(VIEW_SDCS)
+
+$(BUILD)/6_final.lef: $(BUILD)/6_final.odb flow/monal_dfe/abstract.tcl
+	$(RUN) $(BUILD)/logs/6_abstract.log $(OPENROAD) flow/monal_dfe/abstract.tcl
 
 $(BUILD)/views/monal_dfe_%.lib: $(BUILD)/6_final.odb flow/monal_dfe/views.tcl $(wildcard constraints/*.sdc)
-	VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	VIEW_OUTPUT=lib VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(RUN) $(BUILD)/logs/6_view_$*.log $(OPENROAD) flow/monal_dfe/views.tcl
+
+$(VIEW_SDCS): $(BUILD)/views/monal_dfe_%.sdc: $(BUILD)/6_final.odb flow/monal_dfe/views.tcl $(wildcard constraints/*.sdc)
+	VIEW_OUTPUT=sdc VIEW_MODE=$* VIEW_CORNER=ss \
+	    $(RUN) $(BUILD)/logs/6_view_$*_sdc.log $(OPENROAD) flow/monal_dfe/views.tcl
+
+# The LEF against the DEF outline, and the func Liberty against the block's
+# own timing at SS and FF, each also on a broken copy that must fail
+check-views:
+	scripts/check_lef.py --out $(BUILD)/check_views $(BUILD)/6_final.lef $(BUILD)/6_final.def
+	! scripts/check_lef.py --out $(BUILD)/check_views --broken $(BUILD)/6_final.lef $(BUILD)/6_final.def
+	CORNER=ss $(OPENROAD) scripts/check_liberty.tcl
+	CORNER=ff $(OPENROAD) scripts/check_liberty.tcl
+	! CORNER=ss BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
 
 # ============================================================================
 # Continuous integration
@@ -173,12 +193,14 @@ xcheck-netlist:
 .PHONY: eco
 
 # Extraction runs in its own session, one repair session follows a mode, and
-# every mode is checked on the routed and on the repaired database. The shift
-# round leaves its nets to the capture round's router, and the capture round
-# times the shift round's new nets from placement.
+# every mode is checked on the routed and on the repaired database. The func
+# and shift rounds leave their nets on guides, and the capture round routes
+# the changes of all three at once. Every round times from the routed
+# database's extraction, and nets that an earlier round created are
+# estimated from placement.
 ECO_SCRIPT := flow/monal_dfe/eco.tcl
 ECO_MODES  := func shift capture
-ECO_SPEF   := $(addprefix $(BUILD)/,5_route.spef 6_1_eco_func.spef 6_eco.spef)
+ECO_SPEF   := $(addprefix $(BUILD)/,5_route.spef 6_eco.spef)
 ECO_CHECKS := $(foreach stem,5_route 6_eco,$(foreach mode,$(ECO_MODES),$(BUILD)/reports/$(stem)_check_$(mode).rpt))
 
 eco: $(BUILD)/reports/6_eco_slack.rpt
@@ -188,16 +210,18 @@ $(ECO_SPEF): $(BUILD)/%.spef: $(BUILD)/%.odb $(ECO_SCRIPT)
 	    $(RUN) $(BUILD)/logs/$*_extract.log $(OPENROAD) $(ECO_SCRIPT)
 
 $(BUILD)/6_1_eco_func.odb: $(BUILD)/5_route.spef constraints/common.sdc constraints/func.sdc
-	ECO_ROUND=repair ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=6_1_eco_func.odb \
+	ECO_ROUND=repair ECO_MODE=func ECO_INPUT=5_route.odb ECO_OUTPUT=6_1_eco_func.odb ECO_ROUTE=0 \
+	    ECO_PARASITICS=5_route.spef \
 	    $(RUN) $(BUILD)/logs/6_1_eco_func.log $(OPENROAD) $(ECO_SCRIPT)
 
-$(BUILD)/6_2_eco_shift.odb: $(BUILD)/6_1_eco_func.spef constraints/shift.sdc
+$(BUILD)/6_2_eco_shift.odb: $(BUILD)/6_1_eco_func.odb constraints/shift.sdc
 	ECO_ROUND=repair ECO_MODE=shift ECO_INPUT=6_1_eco_func.odb ECO_OUTPUT=6_2_eco_shift.odb ECO_ROUTE=0 \
+	    ECO_PARASITICS=5_route.spef \
 	    $(RUN) $(BUILD)/logs/6_2_eco_shift.log $(OPENROAD) $(ECO_SCRIPT)
 
-$(BUILD)/6_eco.odb: $(BUILD)/6_2_eco_shift.odb $(BUILD)/6_1_eco_func.spef constraints/capture.sdc
+$(BUILD)/6_eco.odb: $(BUILD)/6_2_eco_shift.odb constraints/capture.sdc
 	ECO_ROUND=repair ECO_MODE=capture ECO_INPUT=6_2_eco_shift.odb ECO_OUTPUT=6_eco.odb \
-	    ECO_PARASITICS=6_1_eco_func.spef \
+	    ECO_PARASITICS=5_route.spef \
 	    $(RUN) $(BUILD)/logs/6_3_eco_capture.log $(OPENROAD) $(ECO_SCRIPT)
 
 $(BUILD)/reports/5_route_check_%.rpt: $(BUILD)/5_route.spef constraints/common.sdc constraints/%.sdc

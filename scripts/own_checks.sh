@@ -74,6 +74,17 @@ check occ_sim                 scripts/occ_sim/run.sh
 check_fails occ_broken_wait   scripts/occ_sim/run.sh --broken wait
 check_fails occ_broken_pulses scripts/occ_sim/run.sh --broken pulses
 
+# ============================================================================
+# Views
+# ============================================================================
+
+views="$build/6_final.lef $build/6_final.def"
+check lef                     scripts/check_lef.py --out "$out/views" $views
+check_fails lef_broken        scripts/check_lef.py --out "$out/views" --broken $views
+check liberty_ss              env BUILD=$build CORNER=ss $openroad scripts/check_liberty.tcl
+check liberty_ff              env BUILD=$build CORNER=ff $openroad scripts/check_liberty.tcl
+check_fails liberty_broken    env BUILD=$build CORNER=ss BROKEN=1 OUT=$out/views $openroad scripts/check_liberty.tcl
+
 if [ $status -ne 0 ]; then
     echo "OWN CHECKS FAIL" | tee -a "$out/summary.txt"
     exit 1

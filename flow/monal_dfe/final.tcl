@@ -20,7 +20,6 @@ set reports $build/reports
 save_stage 6_final.odb
 write_def $build/6_final.def
 write_verilog $build/6_final.v
-write_abstract_lef -bloat_occupied_layers $build/6_final.lef
 
 # ============================================================================
 # Extracted timing

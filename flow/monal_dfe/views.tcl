@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# views.tcl : Liberty abstract and SDC of one mode and corner
+# views.tcl : Liberty abstract or SDC of one mode and corner
 # ----------------------------------------------------------------------------
 
 # One session for each corner: with several loaded, the fast view takes the
@@ -9,6 +9,7 @@ set root   $::env(ROOT)
 set build  $::env(BUILD)
 set mode   $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
+set output $::env(VIEW_OUTPUT)
 set_thread_count $::env(THREADS)
 source $root/flow/lib/platform.tcl
 source $root/flow/monal_dfe/config.tcl
@@ -28,18 +29,36 @@ read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
 set ::clock_tree_built 1
+
+# The model is written with ideal drivers and without port loads, so that
+# the next level adds its own. OpenSTA keeps a driving cell after set_drive 0,
+# and a port load stays in the reduced parasitics once any timing has run,
+# which adds it twice to every output table. Both commands of common.sdc are
+# therefore skipped while the model's constraints are read. The SDC is
+# written in a session of its own that reads them whole.
+set skipped {}
+if {$output eq "lib"} {
+    set skipped {set_driving_cell set_load}
+}
+foreach command $skipped {
+    rename $command held_$command
+    proc $command {args} {}
+}
+
 # Sourced, since read_sdc stops on an exception set inside one of
 # common.sdc's procedures while it looks for the line.
 source $root/constraints/common.sdc
 source $root/constraints/$mode.sdc
 
-# The driving cell would be counted into every arc of the model, so the
-# view is written with ideal drivers and the next level adds its own.
-set_drive 0 [all_inputs]
+foreach command $skipped {
+    rename $command {}
+    rename held_$command $command
+}
 
 set views $build/views
 file mkdir $views
-write_timing_model -library_name ${design_name}_${mode}_$corner $views/${design_name}_${mode}_$corner.lib
-if {$corner eq "ss"} {
+if {$output eq "lib"} {
+    write_timing_model -library_name ${design_name}_${mode}_$corner $views/${design_name}_${mode}_$corner.lib
+} else {
     write_sdc $views/${design_name}_$mode.sdc
 }
