@@ -128,8 +128,8 @@ if {$round eq "check"} {
 report_mode_slack $reports/6_eco_${mode}_before.rpt $mode before
 lassign [mode_slack max ss] setup_wns_before setup_tns_before
 
-# A mode that already meets hold with its margin leaves the database as it is,
-# which saves an incremental route.
+# A mode that already meets hold leaves the database as it is, which saves a
+# route. Sign-off's extraction equals this one, so no margin is kept here.
 set hold_margin 5.0
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
     set wns [lindex [mode_slack min $corner] 0]
@@ -137,12 +137,27 @@ set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
 }]]
 set route_round [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0)}]
 
-# Detailed route of every net that has guides and no wires
+# A detailed route over the kept wires of a routed block did not converge:
+# with 78 nets rerouted after 14 hold buffers it left 755 markers (M1 and M2
+# spacing) after its first iteration and about 690 after its second, an hour
+# each on three threads. Every signal net is therefore routed again on its
+# guides, as in the routing stage, which converges.
 proc route_changes {} {
     global route_layer_min route_layer_max reports mode
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    puts "$count routed nets cleared for the detailed route"
     set_routing_layers -signal $route_layer_min-$route_layer_max
     detailed_route \
-        -droute_end_iter 10 \
         -output_drc $reports/6_eco_${mode}_drc.rpt \
         -drc_report_iter_step 1 \
         -verbose 1
@@ -170,7 +185,7 @@ proc unrouted_nets {} {
     return $count
 }
 
-if {$hold_worst >= $hold_margin} {
+if {$hold_worst >= 0.0} {
     puts "hold met in $mode with [format %.1f $hold_worst] ps, no repair"
     file copy -force $reports/6_eco_${mode}_before.rpt $reports/6_eco_${mode}_repaired.rpt
     filler_placement $fill_cells
@@ -251,11 +266,8 @@ check_placement -verbose
 # ============================================================================
 
 # Every net on a new, resized or moved cell loses its wires, so that the
-# router connects it again from the new guides. The router also chooses new
-# access points for the pins of the cells that abut a changed cell, and the
-# old wires of those pins then break the spacing rules on M1 and M2, so the
-# nets of the neighbours within a few sites in the same row are rerouted too.
-set moved_cells {}
+# router connects it again from the new guides.
+set touched [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set moved [expr {![dict exists $placed $name]}]
@@ -264,36 +276,9 @@ foreach inst [$block getInsts] {
         set moved [expr {[[$inst getMaster] getName] ne $master
             || [$inst getLocation] ne $location || [$inst getOrient] ne $orient}]
     }
-    if {$moved} {
-        lappend moved_cells $inst
-    }
-}
-
-set reach [expr {round(0.5 * [[ord::get_db_tech] getDbUnitsPerMicron])}]
-set rows [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
+    if {!$moved} {
         continue
     }
-    dict lappend rows [[$inst getBBox] yMin] $inst
-}
-set reroute_cells $moved_cells
-foreach inst $moved_cells {
-    set box [$inst getBBox]
-    if {![dict exists $rows [$box yMin]]} {
-        continue
-    }
-    foreach other [dict get $rows [$box yMin]] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach} {
-            lappend reroute_cells $other
-        }
-    }
-}
-puts "[llength $moved_cells] cells changed or moved, [llength [lsort -unique $reroute_cells]] with their neighbours"
-
-set touched [dict create]
-foreach inst [lsort -unique $reroute_cells] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
@@ -317,14 +302,12 @@ check_placement -verbose
 global_connect
 
 # A round that leaves routing to the next one saves its database with the
-# changed nets on guides only. Each routing round costs about half an hour.
+# changed nets on guides only, since a routing round is a whole detailed route.
 if {!$route_round} {
     save_round
     exit
 }
 
-# The router clears a repair's new wires in its first few iterations. Later
-# ones only revisit markers it cannot clear, at about a minute each.
 route_changes
 
 # ============================================================================
