@@ -111,13 +111,14 @@ clock-report:
 	ODB=$(CLOCK_ODB) $(OPENROAD) scripts/clock_report.tcl
 
 # The command's verdict and the own checks are both reported before make
-# stops on either.
-SIGNOFF_OUT := $(ROOT)/build/signoff_full
+# stops on either. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT  := $(ROOT)/build/signoff_full
+SIGNOFF_ARGS ?=
 
 signoff: views eco
 	status=0; \
 	signoff run signoff/monal_dfe.toml -D build=$(patsubst $(ROOT)/%,%,$(BUILD)) -j $(THREADS) \
-	    --out $(SIGNOFF_OUT) || status=1; \
+	    --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/own_checks || status=1; \
 	exit $$status
 

@@ -184,3 +184,68 @@ static timing both miss. Its cases are listed in the following table.
        starts with the first word read after release.
      - Bench runs ``test=workload`` and ``test=coef`` (exact outputs from
        the first one after release).
+
+3 Closure findings
+==================
+
+The first full run to GDS (run 09) showed faults in the constraints, the flow
+and the views that no unit test or review had caught. Each is listed in the
+following table with the run that covers its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 16
+     - The flow SDC timed the ports more loosely than the mode SDCs: mod_*
+       only on clk_mod (shift times them on scan_clk), scan_in only on
+       scan_clk (func times them on their chain's clock), and scan_en without
+       a hold check (capture checks it into the hclk flops on scan_clk).
+       Capture also counts scan_clk from the hclk flops' mean arrival, 38 ps
+       (FF) to 65 ps (SS) earlier than the flow's. Repair never saw these
+       paths, and sign-off found hold misses of -40.7, -50.0 and -47.9 ps.
+     - high
+     - The flow SDC carries every mode's budget at every port, and moves the
+       minimum delay of the ports that capture times on scan_clk earlier by
+       the difference of the two mean arrivals.
+     - Sign-off slack check in every mode and corner, run 10.
+   * - 17
+     - No port had a buffer, and the scan outputs shared the net of the
+       last flip-flop's functional fan-out; two groups of AHB read-data
+       outputs shared one net each, which the Liberty abstract cannot model
+       (up to 66.9 ps optimistic at SS).
+     - medium
+     - Every data port gets a buffer after scan stitching.
+     - Sign-off electrical check (port buffers) and the Liberty abstract
+       check, run 10.
+   * - 18
+     - The two SRAMs of a pair abutted, leaving the upper SRAM's rd_out[0]
+       pin 0.048 um from the lower SRAM's obstruction, where wide M4 needs
+       0.072 um: four router markers in run 09.
+     - medium
+     - The pair is placed one M4 track apart.
+     - Sign-off routing check, run 10.
+   * - 19
+     - The tree builder balanced each OCC's control flip-flops with a delay
+       chain sized on estimated wires. The routed tree came out faster and
+       the chain did not, which put the control flip-flops 59 and 83 ps
+       behind the tree: 351.2 and 356.5 ps of insertion and 81.9 and
+       113.9 ps of skew at SS, over the 350 and 80 ps limits.
+     - medium
+     - The chain is cut back until the control flip-flops arrive no later
+       than the earliest tree sink.
+     - Own clock report on the final database, run 10.
+   * - 20
+     - The LEF abstract obstructed the whole bounding box on every layer,
+       the notch included, and the Liberty abstracts kept the driving cell
+       (18 ps in the mod_* arcs) and counted the output load twice (34 ps).
+     - medium
+     - The LEF gives the L and leaves the notch free, and the Liberty is
+       written without driving cell and load.
+     - Own LEF and Liberty abstract checks, each also on a broken copy,
+       run 10.
