@@ -18,11 +18,28 @@ set_case_analysis 1 [get_ports test_mode]
 # select of each OCC clock mux undecided. Every clock mux whose select comes
 # from logic rather than a port is held on its functional clock instead, at
 # the pins of the mux cell and its select inverter.
+# A select that a port drives, directly or through its port buffer, is the
+# hclk mux's, which test_mode sets.
+proc driven_by_port {net} {
+    while {![llength [get_ports -quiet -of_objects $net]]} {
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            return 0
+        }
+        set cell [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $cell ref_name]]} {
+            return 0
+        }
+        set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == input"]]
+    }
+    return 1
+}
+
 set occ_select_pins {}
 foreach inverter [get_cells *u_select_inv] {
     set select_pin [get_pins -of_objects $inverter -filter "direction == input"]
     set select_net [get_nets -of_objects $select_pin]
-    if {[llength [get_ports -quiet -of_objects $select_net]]} {
+    if {[driven_by_port $select_net]} {
         continue
     }
     set mux_name [string range [get_property $inverter full_name] 0 end-12]
