@@ -137,25 +137,23 @@ set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
 }]]
 set route_round [expr {!([info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0)}]
 
-# A detailed route over the kept wires of a routed block did not converge:
-# with 78 nets rerouted after 14 hold buffers it left 755 markers (M1 and M2
-# spacing) after its first iteration and about 690 after its second, an hour
-# each on three threads. Every signal net is therefore routed again on its
-# guides, as in the routing stage, which converges.
+# The router checks the clock trunks' double-spacing rule again on their
+# routed wires, where their pin connections beside the rails break it: on
+# run 09's database 676 of its 685 markers after two iterations were on
+# trunk nets, 596 of them against VDD or VSS on M1 and M2. The trunks are
+# already routed with their spacing, so the rule is taken off ahead of the
+# route. The same repair then left 9 markers after the first iteration, four
+# of them the SRAM pair markers of that floorplan, in a third of the time.
 proc route_changes {} {
     global route_layer_min route_layer_max reports mode
     set count 0
     foreach net [[ord::get_db_block] getNets] {
-        if {[$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {[$net getNonDefaultRule] ne "NULL"} {
+            $net setNonDefaultRule NULL
             incr count
         }
     }
-    puts "$count routed nets cleared for the detailed route"
+    puts "trunk rule taken off $count nets"
     set_routing_layers -signal $route_layer_min-$route_layer_max
     detailed_route \
         -output_drc $reports/6_eco_${mode}_drc.rpt \
