@@ -14,10 +14,6 @@ set_clock_uncertainty -hold    8.0 [get_clocks scan_clk]
 # and the fast domains on their OCC pulses.
 set_case_analysis 1 [get_ports test_mode]
 
-# scan_en stays free here so that its paths are timed, which leaves the
-# select of each OCC clock mux undecided. Every clock mux whose select comes
-# from logic rather than a port is held on its functional clock instead, at
-# the pins of the mux cell and its select inverter.
 # A select that a port drives, directly or through its port buffer, is the
 # hclk mux's, which test_mode sets.
 proc driven_by_port {net} {
@@ -35,6 +31,10 @@ proc driven_by_port {net} {
     return 1
 }
 
+# scan_en stays free here so that its paths are timed, which leaves the
+# select of each OCC clock mux undecided. Every clock mux whose select comes
+# from logic rather than a port is held on its functional clock instead, at
+# the pins of the mux cell and its select inverter.
 set occ_select_pins {}
 foreach inverter [get_cells *u_select_inv] {
     set select_pin [get_pins -of_objects $inverter -filter "direction == input"]
@@ -52,6 +52,9 @@ foreach inverter [get_cells *u_select_inv] {
     }
     lappend occ_select_pins {*}$mux_pins
 }
+
+# Only the OCC pulses clock the fast domains in capture, so each OCC mux
+# stays on its functional clock.
 set_case_analysis 0 $occ_select_pins
 
 propagate_clocks
