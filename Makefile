@@ -115,7 +115,7 @@ clock-report:
 SIGNOFF_OUT  := $(ROOT)/build/signoff_full
 SIGNOFF_ARGS ?=
 
-signoff: views eco
+signoff: views eco $(BUILD)/reports/6_final.png
 	status=0; \
 	signoff run signoff/monal_dfe.toml -D build=$(patsubst $(ROOT)/%,%,$(BUILD)) -j $(THREADS) \
 	    --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \

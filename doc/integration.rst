@@ -15,8 +15,8 @@ its modulator. The modulator fills the notch at the block's south-west corner
 and abuts both inner edges of the notch, where the modulator data and clk_mod
 enter. This note gives what the chip needs to place, supply, clock and test
 the block. The ports and registers are specified in the interface document,
-and the on-chip clock controllers in the OCC note. Every figure is from run 09,
-the latest full run, and names how it was measured.
+and the on-chip clock controllers in the OCC note. Every figure is from run 10,
+the signed-off run, and names how it was measured.
 
 Hand-off views
 ==============
@@ -69,7 +69,7 @@ listed in the following table.
 
 The kit has one set of extraction rules, so one SPEF serves the slow, typical
 and fast corners. The sign-off run extracts each corner again from the final
-database, and in run 09 its three files matched ``6_final.spef`` apart from
+database, and in run 10 its three files matched ``6_final.spef`` apart from
 the date. The source constraints are ``constraints/common.sdc`` with
 ``constraints/func.sdc``, ``shift.sdc`` or ``capture.sdc``.
 
@@ -124,7 +124,8 @@ pins are given in the following table. Each pin lies wholly inside the die,
 The block holds eight SRAMs, one sample bank and one coefficient bank for each
 channel engine. They stand in one column against the east edge, in R0, as
 given in the following table (lower-left corners from the DEF). Each is
-14.630 x 6.000 um. In run 09 the two SRAMs of a pair abut.
+14.630 x 6.000 um. In run 10 the two SRAMs of a pair are 0.048 um apart,
+which leaves one M4 track between them.
 
 .. list-table::
    :header-rows: 1
@@ -137,25 +138,25 @@ given in the following table (lower-left corners from the DEF). Each is
      - 9.456
    * - ``g_engine[0].u_engine.u_coef_bank.u_ram``
      - 130.302
-     - 15.456
+     - 15.504
    * - ``g_engine[1].u_engine.u_sample_bank.u_ram``
      - 130.302
      - 38.112
    * - ``g_engine[1].u_engine.u_coef_bank.u_ram``
      - 130.302
-     - 44.112
+     - 44.160
    * - ``g_engine[2].u_engine.u_sample_bank.u_ram``
      - 130.302
      - 66.720
    * - ``g_engine[2].u_engine.u_coef_bank.u_ram``
      - 130.302
-     - 72.720
+     - 72.768
    * - ``g_engine[3].u_engine.u_sample_bank.u_ram``
      - 130.302
      - 95.616
    * - ``g_engine[3].u_engine.u_coef_bank.u_ram``
      - 130.302
-     - 101.616
+     - 101.664
 
 Clocks
 ======
@@ -168,8 +169,8 @@ arrival at its registers, so the modulator's launch latency behind its clk_mod
 output must match that arrival, as the port timing section gives it.
 
 The clock figures are given in the following table. Insertion and skew are
-late arrivals at every register and SRAM clock pin behind the OCC or mux
-(``scripts/clock_report.tcl`` for clk_mod and clk_dsp, a timing session on the
+late arrivals at every register and SRAM clock pin of the clock, including
+the OCC's control flip-flops (``scripts/clock_report.tcl`` for clk_mod and clk_dsp, a timing session on the
 final database for hclk). The mean arrival is the reference of the port
 budgets, taken by the sign-off run midway between early and late arrival.
 
@@ -183,50 +184,50 @@ budgets, taken by the sign-off run midway between early and late arrival.
      - Mean arrival (ps)
    * - clk_mod
      - SS
-     - 269.4 to 291.8
-     - 22.5
-     - 258.3
+     - 270.5 to 295.8
+     - 25.3
+     - 262.0
    * - clk_mod
      - FF
-     - 158.0 to 178.7
-     - 20.7
-     - 156.4
+     - 163.5 to 193.9
+     - 30.4
+     - 158.9
    * - clk_dsp
      - SS
-     - 242.7 to 273.4
-     - 30.7
-     - 231.5
+     - 242.0 to 270.9
+     - 28.8
+     - 230.3
    * - clk_dsp
      - FF
-     - 147.2 to 166.9
-     - 19.7
-     - 142.8
+     - 147.8 to 168.9
+     - 21.1
+     - 142.2
    * - hclk
      - SS
-     - 185.8 to 197.6
-     - 11.7
-     - 176.7
+     - 184.9 to 195.3
+     - 10.4
+     - 175.1
    * - hclk
      - FF
-     - 112.9 to 121.7
-     - 8.8
-     - 108.9
+     - 112.1 to 120.0
+     - 7.9
+     - 107.8
 
 The specification limits insertion to 350 ps and skew to 80 ps for clk_mod and
 clk_dsp at SS, and the datasheet's clocking section derives the budget. The
-OCC's nine control flip-flops in each fast domain run on the raw clock and are
-not in the table. Their clock arrives 351.2 ps (clk_mod) and
-356.5 ps (clk_dsp) after the pin at SS, and they do not exchange data with the
-modulator or the port registers.
+OCC's nine control flip-flops in each fast domain run on the raw clock. Their
+clock arrives 295.8 ps (clk_mod) and 255.1 to 256.2 ps (clk_dsp) after the pin
+at SS, inside both limits, and they do not exchange data with the modulator or
+the port registers.
 
 Port timing
 ===========
 
 Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF. The budgets count from the mean clock arrival above (the
-SDC's reference pin), so the modulator data must change between 318 and
-568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
-466 ps at FF. The slack of each interface in the func mode is given in the
+SDC's reference pin), so the modulator data must change between 322 and
+572 ps after the launching clk_mod edge at the pin at SS, and between 219 and
+469 ps at FF. The slack of each interface in the func mode is given in the
 following table. A positive slack is margin that the chip may use beyond the
 budget.
 
@@ -242,47 +243,47 @@ budget.
      - Hold FF (ps)
    * - ``mod_*``
      - input 60 to 310 ps, clk_mod
-     - +425.7
-     - +488.1
-     - +29.0
-     - +32.0
+     - +307.0
+     - +432.1
+     - +137.7
+     - +83.5
    * - ``out_*``
      - output 460 ps, clk_dsp
-     - +387.5
-     - +457.4
-     - +80.8
-     - +37.5
+     - +389.0
+     - +456.7
+     - +95.5
+     - +45.6
    * - AHB-Lite inputs
      - input 1,250 ps, hclk
-     - +957.4
-     - +1069.9
-     - +41.0
-     - +5.9
+     - +813.5
+     - +1001.2
+     - +131.9
+     - +54.9
    * - AHB-Lite outputs
      - output 1,250 ps, hclk
-     - +980.6
-     - +1078.8
-     - +84.5
-     - +42.0
+     - +1003.5
+     - +1085.6
+     - +94.7
+     - +48.4
    * - ``hresetn``
      - input 1,250 ps, hclk
-     - +638.4
-     - +744.5
-     - +58.4
-     - +18.9
+     - +313.1
+     - +590.0
+     - +221.0
+     - +100.2
    * - ``rst_mod_n``, ``rst_dsp_n``
      - asynchronous, one period of the domain
-     - +837.3
-     - +861.3
+     - +806.6
+     - +847.1
      - none
      - none
 
 The scan and test ports are timed at 100 MHz in the shift and capture modes,
-as given in the OCC note. In the func mode ``scan_in[7]`` misses hold into the
-first flip-flop of the hclk chain by 40.7 ps at SS and 30.9 ps at FF. That
-path is used only in shift, where it has +12.6 ps at SS and -0.3 ps at FF.
+as given in the OCC note. Every port meets hold in every mode at SS, TT and
+FF. ``scan_in[7]``, for example, holds into the first flip-flop of the hclk
+chain with +142.2 ps at SS and +59.4 ps at FF in the func mode.
 
-The figures come from timing sessions on the final database of run 09 with
+The figures come from timing sessions on the final database of run 10 with
 its SPEF, one corner loaded in each, and they agree with the sign-off report
 wherever both give a figure. The sign-off run also timed TT, which lies
 between the two.
@@ -316,9 +317,10 @@ and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
      - 1.080 to 144.936
 
 The chip's grid must reach every strap from M9 through its own via stacks.
-The sign-off run found a worst static drop of 14.9 mV (2.13%) on VDD and
-14.8 mV (2.11%) on VSS, at the coefficient SRAM of engine 3 in the north-east
-corner, with ideal supplies on the M8 pins. It took the 0.7 V supply, the
+The sign-off run of run 10 found a worst static drop of 14.9 mV (2.13%) on
+VDD, at the coefficient SRAM of engine 0 in the south-east corner, and 14.8 mV
+(2.11%) on VSS, at the coefficient SRAM of engine 3 in the north-east corner,
+with ideal supplies on the M8 pins. It took the 0.7 V supply, the
 workload's power at TT (61.6 mW, or 88 mA) and each SRAM at 2 mW. These are
 estimates, because the SRAM model is typical only.
 
@@ -347,23 +349,17 @@ described in the OCC note. The block holds no memory BIST, and the SRAMs are
 not on the chains. In functional operation test_mode, scan_en and test_occ_sel
 must be held at 0.
 
-Limits of the run 09 views
+Limits of the run 10 views
 ==========================
 
-The following points of the run 09 views stand against the plan and are open:
+The run 10 views hold the following points, which the chip can rely on:
 
-- The LEF abstract is a rectangle of the bounding box. It is written with
-  bloated obstructions, which cover the whole box on every layer that holds a
-  shape. The notch carries a routing obstruction on every layer up to M9, so
-  M9 is covered as well, and the notch is covered on every layer. As written
-  the abstract neither leaves the notch to the modulator nor lets the chip's
-  M9 reach the M8 supply pins. The L outline and a notch free of obstructions
-  are still to be written into it.
-- Hold misses on input-port paths in every mode (up to 50.0 ps at SS) stand
-  in the Liberty and the sign-off, because the hold ECO by mode was stopped in
-  run 09.
-- 31 ports, among them the scan outputs, reach logic without a buffer at the
-  pin.
-- The detailed route has four spacing markers on M4, one at each SRAM pair.
-  A later floorplan leaves one M4 track between the two SRAMs of a pair, so
-  their positions above will change.
+- The LEF abstract gives the L outline as an ``OVERLAP`` polygon and
+  obstructs M1 to M8 over the L only. The notch is free on every layer, and
+  M9 is free over the whole block, so the chip's M9 can reach the M8 supply
+  pins.
+- Hold is met in every mode at SS, TT and FF, input-port paths included, so
+  the Liberty views carry no hold miss.
+- Every port reaches the logic through a buffer at the pin.
+- The detailed route has no markers, with one M4 track between the two SRAMs
+  of each pair.

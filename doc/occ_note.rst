@@ -15,7 +15,7 @@ Monal-DFE has two on-chip clock controllers (OCCs), ``u_occ_mod`` on clk_mod
 clock pin and feeds its domain's whole tree. Every scan flip-flop is reached
 through one of the two OCCs or through the hclk mux ``u_hclk_mux``, which gives
 the hclk flip-flops scan_clk whenever test_mode is 1. The figures below are
-from the final netlist and database of run 09.
+from the final netlist and database of run 10, the signed-off run.
 
 Test ports
 ==========
@@ -70,7 +70,7 @@ that each OCC has seen scan_en high before it falls.
 The 16-cycle wait lets scan_en settle at every scan enable and clock-gate SE
 pin before the first pulse. The capture SDC bounds scan_en by one scan_clk
 period (10 ns) from its launching edge, against at least 16.9 ns to the first
-pulse on clk_mod. In run 09 scan_en reached its last SE pin 1.36 ns after the
+pulse on clk_mod. In run 10 scan_en reached its last SE pin 1.63 ns after the
 port at SS. Paths between clk_mod and clk_dsp are never exercised in capture,
 because only one OCC fires.
 
@@ -115,7 +115,7 @@ Scan port timing
 ================
 
 The shift mode times every port at 100 MHz, with budgets of 5 ns after the
-mean scan_clk arrival at the block's flip-flops (299.1 ps at SS and 183.4 ps
+mean scan_clk arrival at the block's flip-flops (300.1 ps at SS and 184.4 ps
 at FF). The slack is given in the following table.
 
 .. list-table::
@@ -127,47 +127,45 @@ at FF). The slack is given in the following table.
      - Hold SS (ps)
      - Hold FF (ps)
    * - scan_in[3:0]
-     - +4476.2
-     - +4587.2
-     - +56.7
-     - +10.2
-   * - scan_in[6:4]
-     - +4506.4
-     - +4599.7
-     - +35.3
-     - +10.1
-   * - scan_in[7]
-     - +4566.9
-     - +4626.3
-     - +12.6
-     - -0.3
-   * - scan_out[3:0]
-     - +4458.7
-     - +4560.5
-     - +79.5
-     - +48.2
-   * - scan_out[6:4]
-     - +4498.7
-     - +4576.8
-     - +100.5
-     - +56.4
-   * - scan_out[7]
-     - +4597.0
-     - +4652.9
-     - +71.4
+     - +4486.1
+     - +4589.9
      - +32.5
+     - +9.3
+   * - scan_in[6:4]
+     - +4506.2
+     - +4583.9
+     - +36.3
+     - +16.4
+   * - scan_in[7]
+     - +4349.1
+     - +4524.3
+     - +196.6
+     - +91.6
+   * - scan_out[3:0]
+     - +4436.6
+     - +4551.7
+     - +121.3
+     - +61.7
+   * - scan_out[6:4]
+     - +4482.2
+     - +4577.7
+     - +129.3
+     - +65.0
+   * - scan_out[7]
+     - +4576.9
+     - +4644.1
+     - +97.7
+     - +41.8
    * - test_occ_sel
-     - +419.9
-     - +604.6
+     - +358.6
+     - +559.6
      - none
      - none
 
-In capture, scan_en has +3297.7 ps of setup slack at SS against its bound, and
-its hold into the hclk flip-flops misses by 31.6 ps at SS and 23.5 ps at FF.
-These misses and the one on scan_in[7] come from budgets that let the input
-change at the rising edge of scan_clk. Driven on the falling edge, each of
-these inputs has about 5 ns of hold margin. The hold ECO by mode, which is to
-close them in timing as well, was stopped in run 09.
+In capture, scan_en has +3055.8 ps of setup slack and +139.1 ps of hold slack
+at SS against its bounds. The budgets let each input change at the rising edge
+of scan_clk, so an input driven on the falling edge has about 5 ns more hold
+margin than the table gives.
 
 What was run
 ============

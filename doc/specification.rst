@@ -82,10 +82,8 @@ Characteristics
 ===============
 
 The block's main characteristics are given in the following table, with the
-figures of run 09, the latest full run from RTL to GDS. Run 09 did not sign
-off: hold on input-port paths, four router markers at the SRAM pairs and 31
-ports without a buffer stay open. Power and IR drop rest on the SRAMs'
-typical-only model and are estimates. The clocking figures are given in the
+figures of run 10, the signed-off run from RTL to GDS. Power and IR drop rest
+on the SRAMs' typical-only model and are estimates. The clocking figures are given in the
 clocking section.
 
 .. list-table::
@@ -94,7 +92,7 @@ clocking section.
 
    * - Characteristic
      - Specification
-     - Run 09
+     - Run 10
      - Measured by
    * - Technology and corners
      - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
@@ -106,7 +104,7 @@ clocking section.
      - RTL parameter
    * - Cells after synthesis / placed
      - about 50,000
-     - 50,321 / 51,265
+     - 50,321 / 51,618
      - sign-off
    * - SRAMs
      - eight single-port 64x28
@@ -114,7 +112,7 @@ clocking section.
      - sign-off
    * - Standard-cell area
      - 
-     - 7,516.4 um2
+     - 7,542.5 um2
      - final stage
    * - Outline (bounding box, notch)
      - L, notch 40% of the width and 35% of the height
@@ -122,19 +120,19 @@ clocking section.
      - sign-off
    * - Utilization of the rows
      - 53% at the start
-     - 58.6% after routing
+     - 58.8% after routing
      - final stage
    * - SLVT share of cells
      - 25% at most
-     - 2.10%
+     - 2.09%
      - ``scripts/clock_report.tcl``
    * - Setup slack at SS, func and capture / shift
      - 0 or more
-     - +20.2 / +419.9 ps
+     - +19.8 / +358.6 ps
      - sign-off
    * - Hold slack, worst corner, func / shift / capture
      - 0 or more
-     - -40.7 / -50.0 / -47.9 ps, on input-port paths only (open)
+     - +3.4 / +3.4 / +3.4 ps, at FF
      - sign-off
    * - Static IR drop per rail, each SRAM at 2 mW
      - 3% at most

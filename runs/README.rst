@@ -117,3 +117,12 @@ without taps.
      - 0
      - 4
      - 7,516
+   * - 10
+     - flow SDC with every mode's port budgets, port buffers, trimmed OCC chains (commits f5a929b to 5fc0d55)
+     - GDS, ECO (no repair needed), full sign-off and release
+     - +19.8 / +158.6 (extracted)
+     - 0
+     - +3.4 in every mode (+18.0 at SS)
+     - 0
+     - 0
+     - 7,543

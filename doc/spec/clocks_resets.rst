@@ -105,7 +105,7 @@ OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
 therefore exactly one selecting cell and one clock gate, and the tree is built
 of SLVT buffers from a root beside the pin.
 
-The budget and the figures of run 09 are given in the following table. They
+The budget and the figures of run 10 are given in the following table. They
 are late arrivals of the rising edge with extracted parasitics and the
 variation above. The tree and total figures come from
 ``scripts/clock_report.tcl`` on the final database, and the OCC figures from a
@@ -123,58 +123,57 @@ output.
      - clk_dsp FF
    * - OCC, port to clock gate output
      - 70
-     - 97.9
-     - 97.4
-     - 51.3
-     - 50.8
+     - 99.5
+     - 96.2
+     - 52.2
+     - 50.0
    * - of which the selecting cell
      - 
-     - 33.1
-     - 33.3
-     - 19.3
-     - 19.5
+     - 34.5
+     - 33.7
+     - 19.9
+     - 19.6
    * - Tree, gate output to the latest pin
      - 250
-     - 193.9
-     - 176.0
-     - 127.4
-     - 116.1
+     - 194.6
+     - 174.7
+     - 126.3
+     - 115.9
    * - Insertion, port to the latest pin
      - 350
-     - 291.8
-     - 273.4
-     - 178.7
-     - 166.9
+     - 295.8
+     - 270.9
+     - 193.9
+     - 168.9
    * - Margin
      - 30
-     - 58.2
-     - 76.6
+     - 54.2
+     - 79.1
      - 
      - 
    * - Skew
      - 80
-     - 22.5
-     - 30.7
-     - 20.7
-     - 19.7
+     - 25.3
+     - 28.8
+     - 30.4
+     - 21.1
 
-The OCC takes about 28 ps more than its share, and two thirds of its delay is
-the clock gate. The tree takes 56 ps (clk_mod) and 74 ps (clk_dsp) less than
-its share, so the insertion keeps 58 ps of margin or more. hclk has no limit
-of its own. In run 09 it passed ``u_hclk_mux`` in 49.4 ps and reached its
-flip-flops 185.8 to 197.6 ps after its port at SS (skew 11.7 ps), and 112.9 to
-121.7 ps at FF (skew 8.8 ps).
+The OCC takes about 29 ps more than its share, and two thirds of its delay is
+the clock gate. The tree takes 55 ps (clk_mod) and 75 ps (clk_dsp) less than
+its share, so the insertion keeps 54 ps of margin or more. hclk has no limit
+of its own. In run 10 it passed ``u_hclk_mux`` in 48.7 ps and reached its
+flip-flops 184.9 to 195.3 ps after its port at SS (skew 10.4 ps), and 112.1 to
+120.0 ps at FF (skew 7.9 ps).
 
 The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
-they are not sinks of its tree, and the figures above leave them out. They
-exchange data only with their own OCC's cells and the test ports, never with
-the modulator. In run 09 their branch carries a chain of delay buffers that
-the clock-tree tool inserted (21 on clk_mod), and their clock arrives 351.2 ps
-(clk_mod) and 356.5 ps (clk_dsp) after the port at SS.
+they are not sinks of its tree. They exchange data only with their own OCC's
+cells and the test ports, never with the modulator. Their clock arrives
+295.8 ps (clk_mod) and 255.1 to 256.2 ps (clk_dsp) after the port at SS in run
+10, and the insertion and skew figures above include them.
 
 The data ports are budgeted from the mean clock arrival at the registers of
 their clock (the SDC's reference pin). That mean is the latency that the
-modulator's launch must match. The sign-off run of run 09 measured it,
+modulator's launch must match. The sign-off run of run 10 measured it,
 midway between early and late arrival, as given in the following table.
 
 .. list-table::
@@ -186,19 +185,19 @@ midway between early and late arrival, as given in the following table.
      - Mean arrival at FF (ps)
      - Largest offset of a port register from the mean at SS (ps)
    * - clk_mod
-     - 258.3
-     - 191.4
-     - 156.4
-     - 7.3
+     - 262.0
+     - 194.5
+     - 158.9
+     - 7.2
    * - clk_dsp
-     - 231.5
-     - 173.4
-     - 142.8
-     - 4.4
+     - 230.3
+     - 172.6
+     - 142.2
+     - 2.2
    * - hclk
-     - 176.7
-     - 132.1
-     - 108.9
+     - 175.1
+     - 130.9
+     - 107.8
      - 4.5
 
 Modes
@@ -267,8 +266,8 @@ The 16-cycle wait gives scan_en time to reach every scan flip-flop and every
 clock-gate SE pin before the first pulse. The capture SDC bounds scan_en by
 one scan_clk period (10 ns) from its launching edge to every SE pin and OCC
 synchronizer on clk_mod and clk_dsp, well inside the 19 periods (16.9 ns on
-clk_mod) before the first pulse. In run 09 scan_en reached its last SE pin
-1.36 ns after the port at SS, with 3.30 ns of slack against the bound.
+clk_mod) before the first pulse. In run 10 scan_en reached its last SE pin
+1.63 ns after the port at SS, with 3.06 ns of slack against the bound.
 scan_clk stays selected until the synchronized scan_en has fallen.
 The cell therefore switches to the functional clock only while the gate is
 already closed, and no partial pulse reaches the tree. On the way back, the
@@ -286,10 +285,10 @@ The tester must keep to the following rules in capture:
 frequencies. It counts, per capture request, the pulses on both OCC outputs,
 and checks their spacing, their width, the wait and the scan_clk pulses in
 shift. ``--broken wait`` and ``--broken pulses`` run the same checks on a copy
-with the wait or the pulse count changed, which must fail. In the own checks of
-run 09 each of the four capture requests gave exactly two pulses on the
-selected OCC and none on the other, the first 19.0 to 19.4 periods after the
-fall, and both broken copies failed.
+with the wait or the pulse count changed, which must fail. Run on the RTL of
+run 10, it gave exactly two pulses on the selected OCC and none on the other
+for each of the four capture requests, the first 19.0 to 19.4 periods after
+the fall.
 
 Resets
 ------

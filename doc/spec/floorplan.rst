@@ -123,7 +123,7 @@ buffers.
 
 The eight SRAMs stand in one column flush with the east edge, in R0, with their
 pins facing west. They are ordered by engine from south to north, and each
-engine's two banks abut. The pairs are centred in the four quarters of the
+engine's two banks are one M4 track (0.048 um) apart. The pairs are centred in the four quarters of the
 height, each raised to the next height that puts its M4 pins on the M4 tracks
 (the pins are one wire wide at the track pitch, so a pin between tracks has no
 legal wire into it), and the macro grid's halo is 0.5 um, so the rows between the pairs keep
@@ -295,7 +295,7 @@ flip-flops are spread evenly over its chains, so that the longest chain, which
 sets the shift time, is as short as the split allows. The plan's split of three
 chains on clk_mod and four on clk_dsp assumed the clk_dsp domain to be the
 larger one. The flop counts of the first synthesis showed the opposite, and
-the split is four chains on clk_mod, three on clk_dsp and one on hclk. The chains of run 09 are
+the split is four chains on clk_mod, three on clk_dsp and one on hclk. The chains of run 10 are
 listed in the following table.
 
 .. list-table::
@@ -348,8 +348,8 @@ The func round routes those nets again at once. The shift round leaves them on
 their guides, and the capture round, which estimates them from placement,
 routes both rounds' nets, because every incremental route takes about half an
 hour at this size. A mode that already meets hold leaves the database
-unchanged. The test-port paths need this stage,
-because the flow SDC times them against functional clocks.
+unchanged. The flow SDC times the test ports as the mode SDCs do, so in run
+10 the routed block met hold in every mode and the stage changed nothing.
 
 Four-state check
 ----------------
