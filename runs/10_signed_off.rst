@@ -142,6 +142,30 @@ analysis lost its reason when the new select procedure came between the
 comment and the command. Every other check passed, and lock was not applicable
 in the clone, which has no locked copy beside it.
 
+With those fixed (commit 9c6c012), ``signoff run signoff/monal_dfe.toml
+--release`` on the same database, from the repository with its locked copy
+beside it, ended:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS monal_dfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``scripts/own_checks.sh`` passed on the final database: clocks, floorplan,
+chains, the shift simulation (and its swapped and tied copies, which
+failed), the four-state checks, the OCC simulation (and its two broken
+copies), the LEF check (and its broken copy), and the Liberty check at SS and
+FF (and its broken copy). The Liberty check's worst differences against the
+block's own timing were within its 2 ps tolerance, the AHB read-data outputs
+included now that each has its own buffer:
+
+.. code-block:: text
+
+   group corner  arcs  worst ps  where
+   mod   ss        64      0.00  mod_q0[1] setup_rising fall
+   out   ss        66      0.42  out_i[10] rising_edge rise
+   ahb   ss       248      0.50  ahb_hrdata[29] rising_edge rise
+
 .. list-table::
    :header-rows: 1
 

@@ -22,11 +22,14 @@ cells, without the fillers.
 ## Status
 
 **Release 1.0.** Run 10 rebuilt the block from a clean checkout with
-`make signoff` (RTL of commit 924b1f8, flow as of commit 9c6c012) and
-`signoff run signoff/monal_dfe.toml --release` on its database ended
-SIGNOFF PASS, with `scripts/own_checks.sh` passing and `signoff/pending`
-empty. Later commits change documents, records and the Makefile's picture
-prerequisite only. The RTL is frozen at commit 924b1f8.
+`make signoff` (RTL of commit 924b1f8, flow of commits f5a929b to 5fc0d55; see
+`runs/10_signed_off.rst`), and `signoff run signoff/monal_dfe.toml --release`
+on its database, at commit 9c6c012, ended SIGNOFF PASS with
+`signoff/pending` empty. `scripts/own_checks.sh` passed on the same database.
+Of the commits after 5fc0d55, one changed the ECO's routing step, which run 10
+did not reach because hold was already met, and the others change the OCC mux
+comment in the capture SDC, documents, records and the Makefile's picture
+prerequisite. The RTL is frozen at commit 924b1f8.
 
 The targets of the specification and the measured results of run 10 are
 listed below (sign-off figures from its recorded run, own figures from
