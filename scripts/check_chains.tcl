@@ -4,6 +4,8 @@
 
 # Run as openroad -no_init -no_splash -exit scripts/check_chains.tcl with ODB
 # naming a database, or NETLIST naming a flat netlist. Exits 1 on a failure.
+# CHAINS_BROKEN=tail checks the chain ends as if each chain ended at its
+# first flop, which must fail.
 
 set chain_domains {
     0 clk_mod 1 clk_mod 2 clk_mod 3 clk_mod
@@ -131,6 +133,7 @@ proc chain_loads {net} {
 set enable_sources {}
 set lengths [dict create]
 set chained [dict create]
+set members [dict create]
 
 dict for {chain expected} $chain_domains {
     set head [$block findBTerm "scan_in\[$chain\]"]
@@ -172,6 +175,7 @@ dict for {chain expected} $chain_domains {
             break
         }
         dict set chained $name $chain
+        dict lappend members $chain $inst
         incr length
 
         lassign [domain_of $inst] domain shiftable
@@ -202,6 +206,46 @@ dict for {chain expected} $chain_domains {
     if {$ended} {
         puts [format "chain %d  %-8s %6d flops" $chain $expected $length]
     }
+}
+
+# ============================================================================
+# Chain ends
+# ============================================================================
+
+# Each chain ends at its flop nearest the scan_out port, so that the tail net
+# is short. Legalization after stitching moves flops a little, so the tail
+# may lie up to tail_slack um farther than the nearest flop. Needs placement:
+# with a netlist alone the ends are not checked, and the log says so.
+# CHAINS_BROKEN=tail judges each chain as if it ended at its first flop, for
+# the run that must fail.
+set tail_slack 5.0
+set broken_tail [expr {[info exists ::env(CHAINS_BROKEN)] && $::env(CHAINS_BROKEN) eq "tail"}]
+if {[info exists ::env(ODB)]} {
+    set dbu [expr {double([$block getDbUnitsPerMicron])}]
+    dict for {chain insts} $members {
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+            fail "chain $chain: scan_out\[$chain\] has no placed pin"
+            continue
+        }
+        set box [$bterm getBBox]
+        set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+        set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set distances [lmap inst $insts {
+            lassign [$inst getLocation] x y
+            expr {(abs($x - $px) + abs($y - $py)) / $dbu}
+        }]
+        set tail [expr {$broken_tail ? [lindex $distances 0] : [lindex $distances end]}]
+        set nearest [tcl::mathfunc::min {*}$distances]
+        puts [format "chain %d  tail %.1f um from scan_out\[%d\], nearest flop %.1f um" \
+            $chain $tail $chain $nearest]
+        if {$tail > $nearest + $tail_slack} {
+            fail [format "chain %d: ends %.1f um from its port, %.1f um farther than its nearest flop" \
+                $chain $tail [expr {$tail - $nearest}]]
+        }
+    }
+} else {
+    puts "chain ends not checked: a netlist has no placement"
 }
 
 # ============================================================================

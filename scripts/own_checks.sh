@@ -59,6 +59,7 @@ done
 check clocks                  env ODB=$build/6_final.odb $openroad scripts/clock_report.tcl
 check floorplan               env ODB=$build/6_final.odb $openroad scripts/check_floorplan.tcl
 check chains                  env ODB=$build/6_final.odb $openroad scripts/check_chains.tcl
+check_fails chains_broken_tail env ODB=$build/6_final.odb CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
 
 # ============================================================================
 # Simulation
