@@ -11,6 +11,13 @@ export ROOT BUILD THREADS RTL_ROOT
 export TMPDIR ?= /tmp
 export TERM ?= xterm
 
+# The C math library picks its exp, log, pow, sin and atan routines by CPU
+# feature, and the FMA and AVX2 ones differ from the baseline ones in the
+# last bit, which the placer follows. Holding every step to the baseline
+# routines makes a build the same on every x86-64 host (implementation
+# chapter, repeatable builds).
+export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA
+
 YOSYS    := yosys
 OPENROAD := openroad -no_init -no_splash -exit
 RUN      := $(ROOT)/scripts/run_logged.sh
@@ -115,12 +122,22 @@ clock-report:
 SIGNOFF_OUT  := $(ROOT)/build/signoff_full
 SIGNOFF_ARGS ?=
 
-signoff: views eco $(BUILD)/reports/6_final.png
+signoff: views eco $(BUILD)/reports/6_final.png $(BUILD)/reports/digests.txt
 	status=0; \
 	signoff run signoff/monal_dfe.toml -D build=$(patsubst $(ROOT)/%,%,$(BUILD)) -j $(THREADS) \
 	    --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
 	BUILD=$(BUILD) scripts/own_checks.sh $(BUILD)/own_checks || status=1; \
 	exit $$status
+
+# Stage digests, to compare two builds
+.PHONY: digests
+DIGEST_STAGES := 2_1_floorplan 2_floorplan 3_1_global 3_place 4_cts 5_1_grt 5_route 6_eco 6_final
+
+digests: $(BUILD)/reports/digests.txt
+
+$(BUILD)/reports/digests.txt: $(foreach stage,$(DIGEST_STAGES),$(BUILD)/$(stage).odb) $(BUILD)/1_synth.v \
+        scripts/stage_digest.tcl scripts/stage_digests.sh
+	scripts/stage_digests.sh $(BUILD) $@
 
 # One session a mode and corner, so that no view mixes corners, and one
 # for each mode's SDC, which reads the constraints at SS

@@ -226,6 +226,45 @@ proc scan::attach_output {block port net} {
     }
 }
 
+# Distance in dbu from an instance's origin to a port's pin
+proc scan::port_distance {inst px py} {
+    lassign [$inst getLocation] x y
+    return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
+# Ends a chain at the flop nearest its scan_out port, so that the tail net
+# to the port is short. The serpentine slice is walked from whichever end
+# lies farther from the port, and the nearest flop, if it is not already the
+# last, is taken out of the walk and put at its end.
+proc scan::end_near_port {block chain port} {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+        error "scan: no placed pin for $port"
+    }
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[port_distance [lindex $chain 0] $px $py] < [port_distance [lindex $chain end] $px $py]} {
+        set chain [lreverse $chain]
+    }
+    set nearest 0
+    set best [port_distance [lindex $chain 0] $px $py]
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+        set distance [port_distance [lindex $chain $index] $px $py]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    set tail [lindex $chain $nearest]
+    set chain [lreplace $chain $nearest $nearest]
+    lappend chain $tail
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    utl::report [format "scan_stitch: %s ends at %s, %.1f um from its pin" \
+        $port [$tail getName] [expr {double($best) / $dbu}]]
+    return $chain
+}
+
 # Splits the flops of each capture domain into that domain's chains and
 # connects scan_in[k] to SI, each QN to the next SI, and the last QN to
 # scan_out[k]. chains maps each functional clock port to its chain numbers,
@@ -258,7 +297,8 @@ proc scan_stitch {chains} {
         foreach number $numbers {
             incr index
             set last [expr {$index * $total / $count - 1}]
-            set chain [lrange $ordered $first $last]
+            set chain [scan::end_near_port $block [lrange $ordered $first $last] \
+                "scan_out\[$number\]"]
             set first [expr {$last + 1}]
 
             set net [scan::input_net $block "scan_in\[$number\]"]

@@ -123,6 +123,18 @@ set scan_chains         {clk_mod {0 1 2 3} clk_dsp {4 5 6} hclk {7}}
 set place_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DLL* DHL* SDFL*}
 set setup_margin        0.0
 
+# Hold is repaired to this margin after the tree and at global route, in ps.
+# Sign-off's extracted hold at FF came out 1.6 to 4.3 ps below the repair
+# margin on two builds of one release, and flat chip timing loses 4 to 6 ps
+# more inside the block, so 14 ps leaves about 8 ps at sign-off and 2 ps or
+# more at the chip (implementation chapter, hold margin).
+set hold_margin         14.0
+
+# Slew and capacitance are repaired this many percent under their limits, so
+# that sign-off's extracted figures stay clear of them: one build of release
+# 1.0 read 320.4 ps against the 320 ps slew limit on a repaired net.
+set design_margin       10
+
 # Above this a region leaves too little room for the clock tree and repair
 # buffers that come after placement.
 set region_util_max     0.80

@@ -101,7 +101,6 @@ repair_timing -setup -setup_margin $setup_margin
 
 # SRAM inputs need about 50 ps of hold at every corner. The margin covers
 # the difference between placement estimates and extracted wires.
-set hold_margin 5.0
 repair_timing -hold -hold_margin $hold_margin
 
 # ============================================================================

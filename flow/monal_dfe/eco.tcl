@@ -130,7 +130,7 @@ lassign [mode_slack max ss] setup_wns_before setup_tns_before
 
 # A mode that already meets hold leaves the database as it is, which saves a
 # route. Sign-off's extraction equals this one, so no margin is kept here.
-set hold_margin 5.0
+set eco_hold_margin 5.0
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
     set wns [lindex [mode_slack min $corner] 0]
     expr {$wns eq "NA" ? 1e9 : $wns}
@@ -214,7 +214,7 @@ global_route -start_incremental
 
 # The margin covers the gap between these estimates and sign-off's own
 # extraction, which was a few picoseconds on the routed block.
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold buffers may sit on paths that also have setup checks in this mode.
 # Setup is repaired only when it got worse, and without removing buffers, so

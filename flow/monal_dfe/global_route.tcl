@@ -41,14 +41,13 @@ if {[catch {global_route -congestion_report_file $congestion -verbose} message]}
 estimate_parasitics -global_routing
 report_clock_slack $reports/5_1_prerepair.rpt ss
 
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-set hold_margin 5.0
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

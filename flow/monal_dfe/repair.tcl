@@ -14,7 +14,7 @@ set reports $build/reports
 # ============================================================================
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 
 detailed_placement
 estimate_parasitics -placement
