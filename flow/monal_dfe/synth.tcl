@@ -11,6 +11,18 @@ source $root/flow/lib/platform.tcl
 source $root/flow/monal_dfe/config.tcl
 file mkdir $build/reports $build/objects
 
+# Source paths end up in the names and attributes of the elaborated cells,
+# so files under the checkout are read by their path from it, and the
+# netlist does not depend on where the checkout lies.
+cd $root
+proc local_path {path} {
+    global root
+    if {[string first $root/ $path] == 0} {
+        return [string range $path [string length $root/] end]
+    }
+    return $path
+}
+
 # ============================================================================
 # Libraries
 # ============================================================================
@@ -20,9 +32,9 @@ file mkdir $build/reports $build/objects
 set map_libs {}
 foreach vt $synth_vt_list {
     foreach lib [corner_libs $synth_corner $vt] {
-        set plain $build/objects/[file rootname [file tail $lib]]
+        set plain [local_path $build/objects/[file rootname [file tail $lib]]]
         if {[file extension $lib] ne ".gz"} {
-            set plain $build/objects/[file tail $lib]
+            set plain [local_path $build/objects/[file tail $lib]]
         }
         exec gzip -dcf $lib > $plain
         lappend map_libs $plain
@@ -48,7 +60,7 @@ close $handle
 regexp {"files"\s*:\s*\[([^\]]*)\]} $manifest -> file_block
 set sources {}
 foreach {-> name} [regexp -all -inline {"([^"]+)"} $file_block] {
-    lappend sources $rtl_root/$name
+    lappend sources [local_path $rtl_root/$name]
 }
 
 read_slang --keep-hierarchy --top $design_name {*}$sources
@@ -106,7 +118,7 @@ set liberty_args {}
 foreach lib $map_libs {
     lappend liberty_args -liberty $lib
 }
-set constraint_file $build/objects/abc.constr
+set constraint_file [local_path $build/objects/abc.constr]
 set handle [open $constraint_file w]
 puts $handle "set_driving_cell $synth_driver"
 puts $handle "set_load $synth_load_ff"
@@ -177,10 +189,15 @@ foreach unit [lsort [array names unit_cells]] {
 puts $handle [format "%-22s %9s %7d %10.1f" total "" $total_cells $total_area]
 close $handle
 
-# Name every cell so that it keeps its unit's path once flattened.
+# Name every cell so that it keeps its unit's path once flattened. The passes
+# above leave the same cells and wires in an order that changes from run to
+# run, so the objects are sorted by name before they are numbered and before
+# the netlist is written, which makes the netlist the same on every run.
+yosys sort
 yosys rename -enumerate
 flatten
 opt_clean -purge
+yosys sort
 tee -q -o $build/reports/synth_stat.txt stat {*}$liberty_args -liberty $macro_lib
 check -assert -mapped
 
