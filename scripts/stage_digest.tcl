@@ -8,6 +8,7 @@
 #   hpwl_um    half-perimeter wire length over every signal net, in um
 #   place      digest of every instance's name, master, origin, orient, status
 #   connect    digest of every net's name and its sorted pins
+#   pins       digest of the DEF's PINS section
 #   wires      digest of the routed nets' and supply nets' DEF sections
 # Lines are sorted by name before hashing, so the digests do not depend on
 # the database's object order, only on what it holds. A missing database or
@@ -79,13 +80,14 @@ write_def $def_path
 set handle [open $def_path r]
 set section ""
 set wires {}
+set pins {}
 set record ""
 while {[gets $handle line] >= 0} {
-    if {[regexp {^(SPECIALNETS|NETS) } $line -> name]} {
+    if {[regexp {^(PINS|SPECIALNETS|NETS) } $line -> name]} {
         set section $name
         continue
     }
-    if {[regexp {^END (SPECIALNETS|NETS)} $line]} {
+    if {[regexp {^END (PINS|SPECIALNETS|NETS)} $line]} {
         set section ""
         continue
     }
@@ -94,14 +96,18 @@ while {[gets $handle line] >= 0} {
     }
     append record [string trim $line] " "
     if {[string match "*;" [string trim $line]]} {
-        lappend wires "$section $record"
+        if {$section eq "PINS"} {
+            lappend pins $record
+        } else {
+            lappend wires "$section $record"
+        }
         set record ""
     }
 }
 close $handle
 
-puts [format "digest: cells=%d hpwl_um=%.1f place=%s connect=%s wires=%s" \
+puts [format "digest: cells=%d hpwl_um=%.1f place=%s pins=%s connect=%s wires=%s" \
     [llength $place] [expr {$hpwl / $dbu}] \
-    [digest_lines $tmp place $place] [digest_lines $tmp connect $connect] \
-    [digest_lines $tmp wires $wires]]
+    [digest_lines $tmp place $place] [digest_lines $tmp pins $pins] \
+    [digest_lines $tmp connect $connect] [digest_lines $tmp wires $wires]]
 file delete -force $tmp

@@ -181,9 +181,7 @@ create_blockage -region [list $cap_x0 $cap_y0 \
 proc port_names {patterns} {
     set names {}
     foreach pattern $patterns {
-        foreach port [lsort -dictionary [get_ports $pattern]] {
-            lappend names [get_full_name $port]
-        }
+        lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_full_name $port}]]
     }
     return $names
 }
