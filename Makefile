@@ -161,14 +161,17 @@ $(VIEW_SDCS): $(BUILD)/views/monal_dfe_%.sdc: $(BUILD)/6_final.odb flow/monal_df
 	VIEW_OUTPUT=sdc VIEW_MODE=$* VIEW_CORNER=ss \
 	    $(RUN) $(BUILD)/logs/6_view_$*_sdc.log $(OPENROAD) flow/monal_dfe/views.tcl
 
-# The LEF against the DEF outline, and the func Liberty against the block's
-# own timing at SS and FF, each also on a broken copy that must fail
+# The LEF against the DEF outline, and every Liberty view against the
+# block's own timing, each also on a broken copy that must fail
 check-views:
 	scripts/check_lef.py --out $(BUILD)/check_views $(BUILD)/6_final.lef $(BUILD)/6_final.def
 	! scripts/check_lef.py --out $(BUILD)/check_views --broken $(BUILD)/6_final.lef $(BUILD)/6_final.def
-	CORNER=ss $(OPENROAD) scripts/check_liberty.tcl
-	CORNER=ff $(OPENROAD) scripts/check_liberty.tcl
-	! CORNER=ss BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	set -e; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_liberty.tcl; \
+	done; done
+	! MODE=func CORNER=ss BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=shift CORNER=tt BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=capture CORNER=ff BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
 
 # ============================================================================
 # Continuous integration

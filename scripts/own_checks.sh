@@ -60,6 +60,8 @@ check clocks                  env ODB=$build/6_final.odb $openroad scripts/clock
 check floorplan               env ODB=$build/6_final.odb $openroad scripts/check_floorplan.tcl
 check chains                  env ODB=$build/6_final.odb $openroad scripts/check_chains.tcl
 check_fails chains_broken_tail env ODB=$build/6_final.odb CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
+check fifo                    env BUILD=$build OUT=$out $openroad scripts/fifo_report.tcl
+check_fails fifo_broken       env BUILD=$build OUT=$out FIFO_BROKEN=1 $openroad scripts/fifo_report.tcl
 
 # ============================================================================
 # Simulation
@@ -82,9 +84,53 @@ check_fails occ_broken_pulses scripts/occ_sim/run.sh --broken pulses
 views="$build/6_final.lef $build/6_final.def"
 check lef                     scripts/check_lef.py --out "$out/views" $views
 check_fails lef_broken        scripts/check_lef.py --out "$out/views" --broken $views
-check liberty_ss              env BUILD=$build CORNER=ss $openroad scripts/check_liberty.tcl
-check liberty_ff              env BUILD=$build CORNER=ff $openroad scripts/check_liberty.tcl
-check_fails liberty_broken    env BUILD=$build CORNER=ss BROKEN=1 OUT=$out/views $openroad scripts/check_liberty.tcl
+
+# Every Liberty view, and three broken copies, four sessions at a time. Each
+# session takes 5 to 7 minutes, so they run in the background and their
+# verdicts are collected in order.
+liberty_runs=()
+for mode in func shift capture; do
+    for corner in ss tt ff; do
+        liberty_runs+=("liberty_${mode}_${corner} pass MODE=$mode CORNER=$corner")
+    done
+done
+liberty_runs+=("liberty_broken_func_ss fail MODE=func CORNER=ss BROKEN=1"
+               "liberty_broken_shift_tt fail MODE=shift CORNER=tt BROKEN=1"
+               "liberty_broken_capture_ff fail MODE=capture CORNER=ff BROKEN=1")
+index=0
+for run in "${liberty_runs[@]}"; do
+    read -r name expected settings <<< "$run"
+    (
+        start=$(date +%s)
+        env BUILD=$build OUT=$out/views THREADS=2 $settings $openroad scripts/check_liberty.tcl \
+            > "$out/$name.log" 2>&1
+        echo "$? $(( $(date +%s) - start ))" > "$out/$name.rc"
+    ) &
+    index=$((index + 1))
+    if [ $((index % 4)) -eq 0 ]; then
+        wait
+    fi
+done
+wait
+for run in "${liberty_runs[@]}"; do
+    read -r name expected settings <<< "$run"
+    if [ ! -f "$out/$name.rc" ]; then
+        verdict=FAIL
+        seconds=0
+    else
+        read -r code seconds < "$out/$name.rc"
+        if { [ "$expected" = pass ] && [ "$code" -eq 0 ]; } || { [ "$expected" = fail ] && [ "$code" -ne 0 ]; }; then
+            verdict=PASS
+        else
+            verdict=FAIL
+        fi
+    fi
+    [ $verdict = PASS ] || status=1
+    note=""
+    [ "$expected" = fail ] && note=" (must fail)"
+    printf "%-26s %-4s %5d s  %s%s\n" "$name" "$verdict" "$seconds" "$out/$name.log" "$note" \
+        | tee -a "$out/summary.txt"
+done
 
 if [ $status -ne 0 ]; then
     echo "OWN CHECKS FAIL" | tee -a "$out/summary.txt"
