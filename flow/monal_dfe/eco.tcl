@@ -128,9 +128,14 @@ if {$round eq "check"} {
 report_mode_slack $reports/6_eco_${mode}_before.rpt $mode before
 lassign [mode_slack max ss] setup_wns_before setup_tns_before
 
-# A mode that already meets hold leaves the database as it is, which saves a
-# route. Sign-off's extraction equals this one, so no margin is kept here.
-set eco_hold_margin 5.0
+# Every endpoint, ports included, is held to 8 ps at SS and FF on the routed
+# wires: the 6 ps that flat chip timing can take inside the block, and 2 ps
+# more. The flow's 14 ps margin covers register paths, but a port path can
+# lose more between estimate and extraction (scan_in[6] into the first flop
+# of its chain came out at +0.9 ps at FF in func). Sign-off's extraction
+# equals this one, so the margin needs nothing for that. A mode that already
+# has the margin leaves the database as it is, which saves a route.
+set eco_hold_margin 8.0
 set hold_worst [tcl::mathfunc::min {*}[lmap corner {ss ff} {
     set wns [lindex [mode_slack min $corner] 0]
     expr {$wns eq "NA" ? 1e9 : $wns}
@@ -183,7 +188,7 @@ proc unrouted_nets {} {
     return $count
 }
 
-if {$hold_worst >= 0.0} {
+if {$hold_worst >= $eco_hold_margin} {
     puts "hold met in $mode with [format %.1f $hold_worst] ps, no repair"
     file copy -force $reports/6_eco_${mode}_before.rpt $reports/6_eco_${mode}_repaired.rpt
     filler_placement $fill_cells
@@ -212,8 +217,6 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# The margin covers the gap between these estimates and sign-off's own
-# extraction, which was a few picoseconds on the routed block.
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Hold buffers may sit on paths that also have setup checks in this mode.
