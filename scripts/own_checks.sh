@@ -62,6 +62,9 @@ check chains                  env ODB=$build/6_final.odb $openroad scripts/check
 check_fails chains_broken_tail env ODB=$build/6_final.odb CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
 check fifo                    env BUILD=$build OUT=$out $openroad scripts/fifo_report.tcl
 check_fails fifo_broken       env BUILD=$build OUT=$out FIFO_BROKEN=1 $openroad scripts/fifo_report.tcl
+check ports_ss                env BUILD=$build OUT=$out CORNER=SS $openroad scripts/port_report.tcl
+check ports_ff                env BUILD=$build OUT=$out CORNER=FF $openroad scripts/port_report.tcl
+check_fails ports_broken      env BUILD=$build OUT=$out CORNER=SS PORTS_BROKEN=1 $openroad scripts/port_report.tcl
 
 # ============================================================================
 # Simulation
