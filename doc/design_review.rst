@@ -249,3 +249,47 @@ following table with the run that covers its fix.
        written without driving cell and load.
      - Own LEF and Liberty abstract checks, each also on a broken copy,
        run 10.
+
+4 Release findings
+==================
+
+Release 1.0 was rebuilt from a clean checkout of its commit on another host
+of the same kind, and its hand-off was read again. The findings are listed
+in the following table with the run that covers their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 21
+     - The rebuild of release 1.0 did not give run 10's block: synthesis
+       wrote the same cells in another order, and the edge pins were
+       ordered by object address. It ended with setup +15.6 ps and hold
+       +0.73 ps at FF, failed the slew limit on the scan_out[5] buffer input
+       (320.4 ps against 320 ps, a 112 um chain tail), and its wire length
+       was 2.35% from the recorded figure.
+     - high
+     - The netlist is sorted before it is numbered and written, pins are
+       ordered by name, every stage's digest is written, chains end at the
+       flip-flop nearest their port, slew and capacitance are repaired 10%
+       under their limits, and hold is repaired to 14 ps.
+     - Two clean-checkout builds at different paths, compared by stage
+       digest, both to SIGNOFF PASS, run 11.
+   * - 22
+     - The Liberty abstract check compared only the func views at SS and
+       FF, so six of the nine views that make writes were never read.
+     - medium
+     - The check reads every mode and corner against the block's own
+       timing, each with a broken copy that must fail.
+     - Own Liberty abstract check, run 11.
+   * - 23
+     - The implementation chapter's FIFO placement figures were those of
+       run 09, measured by hand.
+     - low
+     - ``scripts/fifo_report.tcl`` measures them on the final database.
+     - FIFO report on the final database, run 11.

@@ -243,50 +243,50 @@ budget.
      - Hold FF (ps)
    * - ``mod_*``
      - input 60 to 310 ps, clk_mod
-     - +307.0
-     - +432.1
-     - +137.7
-     - +83.5
+     - +279.9
+     - +421.3
+     - +165.3
+     - +96.6
    * - ``out_*``
      - output 460 ps, clk_dsp
-     - +389.0
-     - +456.7
-     - +95.5
-     - +45.6
+     - +389.1
+     - +456.4
+     - +90.5
+     - +43.3
    * - AHB-Lite inputs
      - input 1,250 ps, hclk
-     - +813.5
-     - +1001.2
-     - +131.9
-     - +54.9
+     - +810.6
+     - +998.6
+     - +144.0
+     - +62.7
    * - AHB-Lite outputs
      - output 1,250 ps, hclk
-     - +1003.5
-     - +1085.6
-     - +94.7
-     - +48.4
+     - +999.9
+     - +1085.7
+     - +116.7
+     - +59.4
    * - ``hresetn``
      - input 1,250 ps, hclk
-     - +313.1
-     - +590.0
-     - +221.0
-     - +100.2
+     - +292.6
+     - +580.8
+     - +280.4
+     - +129.2
    * - ``rst_mod_n``, ``rst_dsp_n``
      - asynchronous, one period of the domain
-     - +806.6
-     - +847.1
+     - +802.7
+     - +846.6
      - none
      - none
 
 The scan and test ports are timed at 100 MHz in the shift and capture modes,
 as given in the OCC note. Every port meets hold in every mode at SS, TT and
-FF. ``scan_in[7]``, for example, holds into the first flip-flop of the hclk
-chain with +142.2 ps at SS and +59.4 ps at FF in the func mode.
+FF. The scan inputs hold into the first flip-flops of their chains with
++22.4 ps at SS and +15.3 ps at FF in the func mode, and the scan outputs with
++82.6 and +33.3 ps.
 
-The figures come from timing sessions on the final database of run 10 with
-its SPEF, one corner loaded in each, and they agree with the sign-off report
-wherever both give a figure. The sign-off run also timed TT, which lies
-between the two.
+The figures come from ``scripts/port_report.tcl`` on the final database of
+run 11 with its SPEF, one corner loaded in each session. The sign-off run
+also timed TT, which lies between the two.
 
 Power
 =====

@@ -147,21 +147,23 @@ global placement diverge (GPL-0305, run 02). The FIFO is therefore placed
 freely, and the boundary region holds channel filter cells instead (4,301 in
 run 09).
 
-In the routed block of run 09 the FIFO's 2,447 cells lie north of the
-boundary region, from x = 51.2 to 83.6 um and from y = 84.0 to 111.2 um, with
-their centre at (67.7, 98.6) um. That box takes in the east end of the
+In the routed block of run 11 the FIFO's 2,447 cells lie north of the
+boundary region, from x = 51.1 to 82.0 um and from y = 77.0 to 111.8 um, with
+their centre at (67.0, 98.8) um. That box takes in the east end of the
 north-west region, the west half of the north region under the AHB slave and
-the north-west corner of the east region. The write side (storage words,
-write pointer and its synchronizers, 476 flip-flops) is centred at (66.1,
-98.0) um, 31 um east of the centre of halfband 2, which writes it. The read
-side (57 flip-flops) is centred 14 um further east, at (79.6, 100.2) um.
+the north-west corner of the east region. The write side (the 486 flip-flops
+on clk_mod: storage words, write pointer and the synchronizers of the read
+pointer) is centred at (65.8, 98.4) um, 30.9 um east of the centre of halfband
+2, which writes it. The read side (the 67 flip-flops on clk_dsp) is centred
+12.5 um further east, at (78.2, 102.7) um.
 
 Because every path from one side to the other is bounded by one period of
 the capturing clock, with the clock latency ignored, and has no hold check,
 the distance to the channel filter costs only margin on those bounds. The
-worst slack of the paths into, across and out of the FIFO in run 09 is given
-in the following table. It was measured with the func constraints at SS on
-the run's final database and extracted parasitics.
+worst slack of the paths into, across and out of the FIFO in run 11 is given
+in the following table. It was measured by ``scripts/fifo_report.tcl`` with
+the func constraints at SS on the final database and its extracted
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -175,41 +177,43 @@ the run's final database and extracted parasitics.
      - clk_mod to clk_dsp
      - 28
      - 1,017.25
-     - +669.8
+     - +673.3
    * - write pointer to its read-side synchronizer
      - clk_mod to clk_dsp
      - 5
      - 1,017.25
-     - +847.7
+     - +837.7
    * - write-side flush to its read-side synchronizer
      - clk_mod to clk_dsp
      - 1
      - 1,017.25
-     - +889.6
+     - +893.2
    * - read pointer to its write-side synchronizer
      - clk_dsp to clk_mod
      - 5
      - 888.88
-     - +696.3
+     - +668.6
    * - clk_dsp reset pipeline to the write-side synchronizer
      - clk_dsp to clk_mod
      - 1
      - 888.88
-     - +599.8
+     - +611.9
    * - halfband 2 into the FIFO, setup and hold
      - clk_mod
-     - 488
+     - 490
      - 888.88 (period)
-     - +262.3 and +29.6
+     - +243.1 and +47.0
    * - FIFO to the channel filter, setup and hold
      - clk_dsp
-     - 120
+     - 119
      - 1,017.25 (period)
-     - +397.1 and +32.2
+     - +330.1 and +45.6
 
-The smallest margin on a crossing bound, +599.8 ps, is more than half of
-either period, so the FIFO is left where the placer puts it. The boundary
-region stays in the region report as a measure of how full that area is.
+The endpoint counts include the scan inputs that the chains put behind
+halfband 2 and the FIFO. The smallest margin on a crossing bound, +611.9 ps,
+is more than half of either period, so the FIFO is left where the placer
+puts it. The boundary region stays in the region report as a measure of how
+full that area is.
 
 Power grid
 ----------
@@ -281,6 +285,44 @@ ahead of the clock gate, are sinks of their clock as well and count against
 both limits. ``scripts/clock_report.tcl`` measures both at SS and FF and the
 SLVT share of all cells.
 
+The tree builder gives the control flip-flops a chain of delay buffers sized
+on estimated wires, and the flow then removes buffers from the chain's end
+until the flip-flops are estimated to arrive no later than the earliest tree
+sink. Each buffer is worth 16.5 to 17.6 ps, and the routed tree comes out
+about 28 ps faster than its estimate while the chain does not, so the
+control flip-flops land anywhere within one buffer of the tree's latest
+sinks, and a build can carry one buffer more or less than another. In run
+11's second pass, estimates of 299.6 ps for the clk_mod control flip-flops
+against 297.0 ps for the tree took one more buffer off than in run 10, whose
+estimates were 299.4 and 299.9 ps. The skew at SS of the builds so far is
+given in the following table (own script, extracted parasitics).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - clk_mod skew / latest (ps)
+     - clk_dsp skew / latest (ps)
+     - clk_mod control flip-flops (ps)
+   * - Run 10
+     - 25.3 / 295.8
+     - 28.8 / 270.9
+     - 295.8, the latest sinks
+   * - Rebuild of release 1.0
+     - 44.8 / 303.0
+     - 41.5 / 297.8
+     - not measured here
+   * - Run 11
+     - 21.4 / 290.0
+     - 31.0 / 273.0
+     - 282.6, inside the tree
+
+The tree's own spread was 21 to 29 ps in runs 10 and 11, and the rebuild's
+latest arrivals lay 7 and 27 ps beyond run 10's, up to about one delay buffer, so
+a skew of 21 to 45 ps at SS is to be expected between builds of one flow,
+against the 80 ps limit. Builds of one commit now repeat, so they give one
+figure.
+
 Scan
 ----
 
@@ -319,9 +361,18 @@ listed in the following table.
      - 278
 
 The planned split would have given a longest chain of 1,135 flip-flops on
-clk_mod, against 889 on clk_dsp now. ``scripts/check_chains.tcl`` traces each
-chain on the database and fails on a chain that mixes domains or passes a
-synchronizer stage.
+clk_mod, against 889 on clk_dsp now.
+
+Within its domain, each chain takes a slice of a serpentine order that runs
+north to south in bands of two rows. The scan ports all lie on the north
+edge, so a slice is walked from whichever of its ends is farther from the
+chain's scan_out pin, and the slice's flip-flop nearest that pin is moved to
+the end of the chain. Before this rule the tails lay 50 to 142 um from their
+pins (run 10), and one build of release 1.0 repaired the 112 um tail net of
+chain 5 to 320.4 ps of slew against the 320 ps limit.
+``scripts/check_chains.tcl`` traces each chain on the database and fails on a
+chain that mixes domains, passes a synchronizer stage or ends more than 5 um
+farther from its pin than its nearest flip-flop.
 
 The chains are flushed in a shift simulation on the final netlist
 (``scripts/shift_sim/run.py``, Icarus with the kit's cell models). A run-length
@@ -340,16 +391,106 @@ first, but a wide wire joined to a standard via is not a rectangle, and the
 kit's RECTONLY rule on M1 to M5 then left markers that the router did not clear.
 
 The flow repairs timing with one merged SDC, in which test_mode and scan_en are
-free. Hold in the three mode SDCs is then repaired on the routed database by an
-ECO stage, one mode after another (func, shift, capture). Each round reads
-extracted parasitics, inserts hold buffers with a margin of 5 ps, legalizes
-only the new cells and removes the wires of every net on a new or moved cell.
-The func round routes those nets again at once. The shift round leaves them on
-their guides, and the capture round, which estimates them from placement,
-routes both rounds' nets, because every incremental route takes about half an
-hour at this size. A mode that already meets hold leaves the database
-unchanged. The flow SDC times the test ports as the mode SDCs do, so in run
-10 the routed block met hold in every mode and the stage changed nothing.
+free. Slew and capacitance are repaired 10% under their limits, so that the
+extracted figures at sign-off stay below the limits themselves.
+
+Hold is repaired after the tree and again at global route with a margin of
+14 ps, derived in the following table from the two builds of release 1.0
+(run 10 and a rebuild of the same commit elsewhere), whose flows repaired to
+5 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - ps
+     - Source
+   * - Loss inside the block when the chip is timed flat
+     - 6.0
+     - upper end of the 4 to 6 ps in the integration notes, Port timing
+   * - Loss from the global-route estimate to sign-off's extraction, worst build
+     - 4.3
+     - repair margin 5.0 against FF hold of +3.35 and +0.73 ps
+   * - Spread of FF hold between builds of one commit
+     - 2.6
+     - +3.35 against +0.73 ps
+   * - Sum, rounded up
+     - 14.0
+     -
+
+A build repaired to 14 ps is expected at sign-off with at least 9.7 ps at FF
+on its register paths, and so with 3.7 ps or more once the chip is timed
+flat. Run 11 met that on every register path (+11.9 ps at FF, extracted), but
+not on one port path. The new chain order starts chain 6 at a flip-flop
+113 um (Manhattan) from scan_in[6]. The flow's worst hold at global route,
+under its own SDC, was +9.0 ps at FF, and on the routed wires that port path
+came out at +0.9 ps at FF in func.
+
+Hold in the three mode SDCs is therefore checked on the routed database by an
+ECO stage, one mode after another (func, shift, capture), which holds every
+endpoint, ports included, to 8 ps at SS and FF: the chip's 6 ps and 2 ps more.
+Each round reads the extracted parasitics, which equal sign-off's, inserts
+hold buffers where a mode has less than that, legalizes only the new cells
+and removes the wires of every net on a new or moved cell. The func and
+shift rounds leave those nets on their guides, and the capture round, which
+estimates them from placement, routes all three rounds' nets at once,
+because every incremental route takes about half an hour at this size. Before
+that route the clock trunks' double-spacing rule is taken off, since the
+trunks are already routed with their spacing, and the router otherwise
+marks their pin connections beside the rails. A mode that already has the
+margin leaves the database unchanged.
+
+Repeatable builds
+-----------------
+
+A build gives the same database wherever it runs at one thread count, so that
+an ECO can start from the database that make rebuilds. Release 1.0 did not.
+A clean checkout of its commit, built at the same 12 threads on another host
+of the same kind, placed the block differently and ended with 4.2 ps less
+setup at SS and 2.6 ps less hold at FF than run 10. Two faults made builds
+of one commit differ, each enough on its own, and both are fixed.
+
+- Synthesis left its cells and wires in an order that changed from run to
+  run, even at one path on one host. The sets were equal after every step
+  (the sorted RTLIL matched), but rename -enumerate numbered the objects in
+  that order and write_verilog wrote them in it, so the database, whose order
+  the placer follows, differed. The design is now sorted by name before it is
+  numbered and again before the netlist is written.
+- The floorplan script sorted each group of edge pins by object handle, whose
+  text is the object's address. With another checkout path the heap lies
+  differently, and two checkouts placed ahb_haddr[0] 4.9 um apart. The pins
+  are now sorted by port name.
+
+The other causes known for such a spread were tried and did not move the
+result. Global placement from one floorplan database at 12 threads gave equal
+databases in two runs with address randomization on, equal to run 10's, so
+thread timing and address-keyed containers inside the tool did not change it.
+On this host the C math library's FMA and AVX2 routines for exp, log, pow,
+sin and atan give other last bits than its baseline routines, but global
+placement gave the same iterations and result with the baseline routines
+forced. Every step still runs with the baseline routines
+(``GLIBC_TUNABLES`` in the Makefile) and without address randomization
+(``setarch -R`` in ``scripts/run_logged.sh``), so that a host with other CPU
+features runs the same code. The first line of every stage log names the CPU.
+
+One tool step still depends on where the checkout lies. The mirroring
+pass after the clock tree (optimize_mirroring) chose differently for one or
+two of its 15,600 flips when the checkout and build paths differed: two
+builds at the same paths gave equal databases, and three at different paths
+gave three (15,605, 15,606 and 15,607 cells mirrored). Its result repeated
+at one path and with address randomization on, and changed with the path,
+which points to an order by object address inside the tool; the heap's
+layout changes with the length of the path strings that a session holds.
+In run 11
+the two builds differed by one hold buffer's orientation after the tree,
+and the global route stage's legalization brought them back to equal
+databases, which the later stages kept.
+
+``make signoff`` writes a digest of every stage database to
+``reports/digests.txt``: the synthesized netlist's hash, and for each database
+the hashes of its placement, pins, connectivity and wires, each sorted by
+name, with its half-perimeter wire length. Two builds repeat where the files
+are equal.
 
 Four-state check
 ----------------
