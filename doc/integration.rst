@@ -15,8 +15,11 @@ its modulator. The modulator fills the notch at the block's south-west corner
 and abuts both inner edges of the notch, where the modulator data and clk_mod
 enter. This note gives what the chip needs to place, supply, clock and test
 the block. The ports and registers are specified in the interface document,
-and the on-chip clock controllers in the OCC note. Every figure is from run 10,
-the signed-off run, and names how it was measured.
+and the on-chip clock controllers in the OCC note. Figures are from run 11,
+the build of release 1.0.1, and name how they were measured, except where a
+section names run 10 (release 1.0). Run 11 differs from run 10 in the order
+of the pins within each group, the order of the scan chains and the hold
+buffers, so a run 10 figure is close to run 11's but was not measured on it.
 
 Hand-off views
 ==============
@@ -124,7 +127,7 @@ pins are given in the following table. Each pin lies wholly inside the die,
 The block holds eight SRAMs, one sample bank and one coefficient bank for each
 channel engine. They stand in one column against the east edge, in R0, as
 given in the following table (lower-left corners from the DEF). Each is
-14.630 x 6.000 um. In run 10 the two SRAMs of a pair are 0.048 um apart,
+14.630 x 6.000 um. In run 11 the two SRAMs of a pair are 0.048 um apart,
 which leaves one M4 track between them.
 
 .. list-table::
@@ -225,9 +228,9 @@ Port timing
 
 Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF. The budgets count from the mean clock arrival above (the
-SDC's reference pin), so the modulator data must change between 322 and
-572 ps after the launching clk_mod edge at the pin at SS, and between 219 and
-469 ps at FF. The slack of each interface in the func mode is given in the
+SDC's reference pin), so the modulator data must change between 318 and
+568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
+466 ps at FF (run 11's mean arrivals of 257.9 and 155.8 ps). The slack of each interface in the func mode is given in the
 following table. A positive slack is margin that the chip may use beyond the
 budget.
 
@@ -317,10 +320,9 @@ and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
      - 1.080 to 144.936
 
 The chip's grid must reach every strap from M9 through its own via stacks.
-The sign-off run of run 10 found a worst static drop of 14.9 mV (2.13%) on
-VDD, at the coefficient SRAM of engine 0 in the south-east corner, and 14.8 mV
-(2.11%) on VSS, at the coefficient SRAM of engine 3 in the north-east corner,
-with ideal supplies on the M8 pins. It took the 0.7 V supply, the
+The sign-off run of run 11 found a worst static drop of 14.9 mV (2.12%) on
+VDD and 14.8 mV (2.11%) on VSS, both at the coefficient SRAM of engine 3 in
+the north-east corner, with ideal supplies on the M8 pins. It took the 0.7 V supply, the
 workload's power at TT (61.6 mW, or 88 mA) and each SRAM at 2 mW. These are
 estimates, because the SRAM model is typical only.
 
@@ -349,10 +351,10 @@ described in the OCC note. The block holds no memory BIST, and the SRAMs are
 not on the chains. In functional operation test_mode, scan_en and test_occ_sel
 must be held at 0.
 
-Limits of the run 10 views
+Limits of the run 11 views
 ==========================
 
-The run 10 views hold the following points, which the chip can rely on:
+The run 11 views hold the following points, which the chip can rely on:
 
 - The LEF abstract gives the L outline as an ``OVERLAP`` polygon and
   obstructs M1 to M8 over the L only. The notch is free on every layer, and

@@ -82,7 +82,7 @@ Characteristics
 ===============
 
 The block's main characteristics are given in the following table, with the
-figures of run 10, the signed-off run from RTL to GDS. Power and IR drop rest
+figures of run 11, the build of release 1.0.1 from RTL to GDS. Power and IR drop rest
 on the SRAMs' typical-only model and are estimates. The clocking figures are given in the
 clocking section.
 
@@ -92,7 +92,7 @@ clocking section.
 
    * - Characteristic
      - Specification
-     - Run 10
+     - Run 11
      - Measured by
    * - Technology and corners
      - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
@@ -104,7 +104,7 @@ clocking section.
      - RTL parameter
    * - Cells after synthesis / placed
      - about 50,000
-     - 50,321 / 51,618
+     - 50,321 / 52,643
      - sign-off
    * - SRAMs
      - eight single-port 64x28
@@ -112,7 +112,7 @@ clocking section.
      - sign-off
    * - Standard-cell area
      - 
-     - 7,542.5 um2
+     - 7,616.1 um2
      - final stage
    * - Outline (bounding box, notch)
      - L, notch 40% of the width and 35% of the height
@@ -120,23 +120,23 @@ clocking section.
      - sign-off
    * - Utilization of the rows
      - 53% at the start
-     - 58.8% after routing
+     - 59.3% after routing
      - final stage
    * - SLVT share of cells
      - 25% at most
-     - 2.09%
+     - 2.01%
      - ``scripts/clock_report.tcl``
    * - Setup slack at SS, func and capture / shift
      - 0 or more
-     - +19.8 / +358.6 ps
+     - +18.2 / +387.2 ps
      - sign-off
    * - Hold slack, worst corner, func / shift / capture
      - 0 or more
-     - +3.4 / +3.4 / +3.4 ps, at FF
+     - +11.9 / +11.9 / +11.9 ps, at FF
      - sign-off
    * - Static IR drop per rail, each SRAM at 2 mW
      - 3% at most
-     - 2.13% (VDD), 2.11% (VSS), estimate
+     - 2.12% (VDD), 2.11% (VSS), estimate
      - sign-off
    * - Power on the workload at TT
      - 

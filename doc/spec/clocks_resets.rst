@@ -105,12 +105,13 @@ OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
 therefore exactly one selecting cell and one clock gate, and the tree is built
 of SLVT buffers from a root beside the pin.
 
-The budget and the figures of run 10 are given in the following table. They
+The budget and the figures of run 11 are given in the following table. They
 are late arrivals of the rising edge with extracted parasitics and the
 variation above. The tree and total figures come from
 ``scripts/clock_report.tcl`` on the final database, and the OCC figures from a
 timing session on the same database with the func SDC, at the clock gate's
-output.
+output. The selecting cell's share was measured on run 10's database, whose
+OCC cells are placed and sized as in run 11.
 
 .. list-table::
    :header-rows: 1
@@ -123,10 +124,10 @@ output.
      - clk_dsp FF
    * - OCC, port to clock gate output
      - 70
-     - 99.5
-     - 96.2
-     - 52.2
-     - 50.0
+     - 98.9
+     - 96.5
+     - 51.8
+     - 50.4
    * - of which the selecting cell
      - 
      - 34.5
@@ -135,32 +136,32 @@ output.
      - 19.6
    * - Tree, gate output to the latest pin
      - 250
-     - 194.6
-     - 174.7
-     - 126.3
-     - 115.9
+     - 191.1
+     - 176.5
+     - 133.3
+     - 118.8
    * - Insertion, port to the latest pin
      - 350
-     - 295.8
-     - 270.9
-     - 193.9
-     - 168.9
+     - 290.0
+     - 273.0
+     - 185.1
+     - 169.2
    * - Margin
      - 30
-     - 54.2
-     - 79.1
+     - 60.0
+     - 77.0
      - 
      - 
    * - Skew
      - 80
-     - 25.3
-     - 28.8
-     - 30.4
-     - 21.1
+     - 21.4
+     - 31.0
+     - 27.7
+     - 23.7
 
 The OCC takes about 29 ps more than its share, and two thirds of its delay is
-the clock gate. The tree takes 55 ps (clk_mod) and 75 ps (clk_dsp) less than
-its share, so the insertion keeps 54 ps of margin or more. hclk has no limit
+the clock gate. The tree takes 59 ps (clk_mod) and 73 ps (clk_dsp) less than
+its share, so the insertion keeps 60 ps of margin or more. hclk has no limit
 of its own. In run 10 it passed ``u_hclk_mux`` in 48.7 ps and reached its
 flip-flops 184.9 to 195.3 ps after its port at SS (skew 10.4 ps), and 112.1 to
 120.0 ps at FF (skew 7.9 ps).
@@ -168,13 +169,14 @@ flip-flops 184.9 to 195.3 ps after its port at SS (skew 10.4 ps), and 112.1 to
 The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
 they are not sinks of its tree. They exchange data only with their own OCC's
 cells and the test ports, never with the modulator. Their clock arrives
-295.8 ps (clk_mod) and 255.1 to 256.2 ps (clk_dsp) after the port at SS in run
-10, and the insertion and skew figures above include them.
+282.5 to 282.6 ps (clk_mod) and 255.9 to 256.8 ps (clk_dsp) after the port at
+SS in run 11, and the insertion and skew figures above include them.
 
 The data ports are budgeted from the mean clock arrival at the registers of
 their clock (the SDC's reference pin). That mean is the latency that the
-modulator's launch must match. The sign-off run of run 10 measured it,
-midway between early and late arrival, as given in the following table.
+modulator's launch must match. The sign-off run of run 11 measured it,
+midway between early and late arrival, as given in the following table. The
+offsets of the port registers from the mean were measured on run 10.
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +187,19 @@ midway between early and late arrival, as given in the following table.
      - Mean arrival at FF (ps)
      - Largest offset of a port register from the mean at SS (ps)
    * - clk_mod
-     - 262.0
-     - 194.5
-     - 158.9
+     - 257.9
+     - 191.0
+     - 155.8
      - 7.2
    * - clk_dsp
      - 230.3
-     - 172.6
-     - 142.2
+     - 172.8
+     - 142.5
      - 2.2
    * - hclk
-     - 175.1
-     - 130.9
-     - 107.8
+     - 176.1
+     - 131.6
+     - 108.2
      - 4.5
 
 Modes
