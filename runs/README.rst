@@ -126,3 +126,12 @@ without taps.
      - 0
      - 0
      - 7,543
+   * - 11
+     - sorted netlist and pins, chains ending near their pins, slew, capacitance and hold margins (commits edfde35 and 162d476); two builds
+     - GDS, ECO (one hold buffer), full sign-off and release 1.0.1
+     - +18.2 / +166.7 (extracted)
+     - 0
+     - +11.9 in every mode (+22.4 at SS)
+     - 0
+     - 0
+     - 7,616
