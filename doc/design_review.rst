@@ -271,7 +271,7 @@ in the following table with the run that covers their fixes.
        wrote the same cells in another order, and the edge pins were
        ordered by object address. It ended with setup +15.6 ps and hold
        +0.73 ps at FF, failed the slew limit on the scan_out[5] buffer input
-       (320.4 ps against 320 ps, a 112 um chain tail), and its wire length
+       (320.4 ps against 320 ps, a chain ending in the east arm), and its wire length
        was 2.35% from the recorded figure.
      - high
      - The netlist is sorted before it is numbered and written, pins are

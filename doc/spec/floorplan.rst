@@ -368,8 +368,9 @@ north to south in bands of two rows. The scan ports all lie on the north
 edge, so a slice is walked from whichever of its ends is farther from the
 chain's scan_out pin, and the slice's flip-flop nearest that pin is moved to
 the end of the chain. Before this rule the tails lay 50 to 142 um from their
-pins (run 10), and one build of release 1.0 repaired the 112 um tail net of
-chain 5 to 320.4 ps of slew against the 320 ps limit.
+pins (run 10), and in another build of release 1.0 the repaired tail net of
+chain 5, from the east arm, reached 320.4 ps of slew against the 320 ps
+limit.
 ``scripts/check_chains.tcl`` traces each chain on the database and fails on a
 chain that mixes domains, passes a synchronizer stage or ends more than 5 um
 farther from its pin than its nearest flip-flop.

@@ -40,7 +40,8 @@ ended SIGNOFF PASS (29 passed) with `signoff/pending` empty. The RTL is frozen a
 
 Release 1.0 did not rebuild: a clean checkout of its commit built on another
 host placed the block differently and ended SIGNOFF FAIL on the slew limit
-(320.4 ps against 320 ps, on a 112 um scan chain tail) and on the record
+(320.4 ps against 320 ps, on the buffer of scan_out[5], whose chain ended in
+the east arm) and on the record
 check (wire length 2.35% off), with hold at FF down to +0.73 ps. Synthesis
 wrote the same cells in an order that changed from run to run, and the
 floorplan ordered the edge pins by object address, which changes with the
