@@ -330,6 +330,12 @@ in the following table.
      - DECIM
      - 0
      - decimation 4 (0), 8 (1) or 16 (2), 3 is refused
+   * - [3]
+     - IQ_SWAP
+     - 0
+     - from release 1.1: 1 exchanges the two output parts, so that ``out_i``
+       carries the channel filter's imaginary sum and ``out_q`` its real sum.
+       In release 1.0.1 the bit reads 0 and ignores writes
 
 HOLD and DECIM arrive in clk_dsp together, on one clk_dsp edge. The channel
 filter samples DECIM when it is released, and a release restarts every engine
@@ -344,6 +350,39 @@ The engines run on and the output stream continues without a gap. A write of
 HOLD = 1 followed by one of HOLD = 0 holds the engines for at least one clk_dsp
 cycle, so it discards the outputs in the pipeline and restarts the engines at
 phase 0.
+
+IQ_SWAP (from release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IQ_SWAP lets a channel whose mixing inverts the spectrum be corrected without a
+new coefficient set. It crosses to clk_dsp in the CTRL word with HOLD and
+DECIM, and is applied on the same clk_dsp edge as they are. It acts at the
+output registers and nowhere else: latency, throughput, ports, port timing and
+every other field and rule are as in release 1.0.1.
+
+- Every output sample is either wholly swapped or wholly not. The output
+  registers take the swapped or unswapped parts only on the edge that loads a
+  sample (the edge after which ``out_valid`` is high), and between those edges
+  each register holds its own value, whatever IQ_SWAP does.
+- The output registers sample the old IQ_SWAP on the edge that applies the
+  word, so the first sample with the new setting is the first one loaded after
+  that edge.
+- Count the rising edges of ``clk_dsp`` after the hclk edge that starts the
+  write's OKAY cycle, the first edge after it being edge 1. The word is applied
+  on edge 3 or edge 4. A sample loaded on edge 3 or earlier surely has the old
+  setting, one loaded on edge 4 may have either, and one loaded on edge 5 or
+  later surely has the new setting. With ``out_valid`` high after edge k, the
+  sample was loaded on edge k.
+- A CTRL write that changes only IQ_SWAP (HOLD 0 and the DECIM that reads back)
+  while HOLD reads 0 ends OKAY, changes only IQ_SWAP in clk_dsp, and neither
+  restarts the engines nor leaves a gap in the output stream. A write with
+  HOLD 0 that changes DECIM while HOLD reads 0 is still refused with ERROR,
+  and IQ_SWAP then keeps its value too. A write that sets HOLD changes IQ_SWAP
+  with it, as in any other transfer.
+- hresetn returns IQ_SWAP to 0 in the register and, from the synchronized
+  hresetn, in clk_dsp with the other defaults. ``rst_dsp_n`` alone leaves the
+  clk_dsp copy unchanged, and the resend after either reset carries the value
+  that reads back, as for HOLD and DECIM.
 
 CANCEL (0x008)
 --------------
@@ -445,7 +484,8 @@ CANCEL cross independently of each other.
 After hresetn ends, and again each time a fast domain leaves reset, the slave
 sends the whole CTRL or CANCEL word to that domain once more. A CTRL or CANCEL
 write that finds this resend waiting takes its place. Each fast domain
-also loads the reset values (HOLD 1, DECIM 0, FREEZE 0, STEP 8) from its own
+also loads the reset values (HOLD 1, DECIM 0, IQ_SWAP 0 from release 1.1,
+FREEZE 0, STEP 8) from its own
 synchronized copy of hresetn, 2 to 3 of its cycles after hresetn falls. A fast
 domain's own reset leaves its copy of CTRL or CANCEL unchanged.
 
@@ -486,9 +526,22 @@ accept every listed outcome.
        back the second value from the second write's OKAY cycle.
    * - Writes to two fields
      - Fields of one register written in one transfer are applied on the same
-       fast-clock edge. HOLD and DECIM can't be split, nor FREEZE and STEP.
+       fast-clock edge. HOLD, DECIM and (from release 1.1) IQ_SWAP can't be
+       split, nor FREEZE and STEP.
        A CTRL write and a CANCEL write act in different domains, and the order
        in which they take effect there is free.
+   * - CTRL write that changes only IQ_SWAP while HOLD reads 0 (from
+       release 1.1)
+     - Ends OKAY. clk_dsp changes IQ_SWAP alone; the engines are not
+       restarted and the output stream has no gap. Counting clk_dsp edges
+       from the hclk edge that starts the OKAY cycle, samples loaded on edges
+       up to 3 have the old setting, the sample loaded on edge 4 has either,
+       and samples loaded on edge 5 and later have the new one. No sample is
+       partly swapped.
+   * - CTRL write that changes DECIM and IQ_SWAP while HOLD reads 0 (from
+       release 1.1)
+     - Ends with ERROR, as for any DECIM change while running, and leaves
+       all of CTRL unchanged, IQ_SWAP included.
    * - Access while a domain is in reset
      - An access whose address phase is sampled while the domain's port reset
        is low, or while STATUS shows the domain in reset, ends with ERROR and

@@ -265,6 +265,17 @@ output, so they keep their value between strobes and through hold and reset,
 except that an output discarded on the edge at which the engines stop still
 loads them.
 
+From release 1.1 the filter has a third configuration input, ``cfg_iq_swap``
+(CTRL IQ_SWAP, applied with ``cfg_hold`` and ``cfg_decim``). On an edge that
+loads the output registers, ``out_i`` takes the saturated imaginary sum and
+``out_q`` the saturated real sum while ``cfg_iq_swap`` is 1, and the real and
+imaginary sums as before while it is 0. The selection is made by
+``cfg_iq_swap`` and the load strobe together, so between strobes each
+register holds its own value. The registers see ``cfg_iq_swap`` as it stood
+before the edge, so the edge that applies a new setting still loads a sample
+with the old one. Nothing else in the filter reads ``cfg_iq_swap``: it does
+not restart the engines and does not change the latency.
+
 The decimation in force is the one presented in the cycle in which
 ``cfg_hold`` is first seen low, and it cannot change while the engines run.
 On release every engine restarts at phase 0. The first FIFO word read after
