@@ -131,7 +131,7 @@ $(IQ_SDCS): $(IQ_BUILD)/views/monal_dfe_%.sdc: $(IQ_BUILD)/6_final.odb flow/mona
 
 $(IQ_BUILD)/reports/6_final.png: $(IQ_BUILD)/6_final.odb $(IQ_DIR)/picture.tcl
 	PICTURE_ODB=6_final.odb PICTURE_PNG=6_final.png QT_QPA_PLATFORM=offscreen \
-	    $(IQ_RUN) $(IQ_BUILD)/logs/6_picture.log $(OPENROAD) $(IQ_DIR)/picture.tcl
+	    $(IQ_RUN) $(IQ_BUILD)/logs/6_picture.log openroad -no_init -no_splash -gui -exit $(IQ_DIR)/picture.tcl
 
 iq-swap: $(IQ_BUILD)/design.json $(IQ_BUILD)/1_synth.v $(IQ_BUILD)/6_final.gds $(IQ_BUILD)/6_final.lef \
         $(IQ_LIBS) $(IQ_SDCS) $(IQ_BUILD)/reports/6_final.png
