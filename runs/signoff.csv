@@ -13,3 +13,17 @@ monal_dfe,setup_slack_ns,0.018223
 monal_dfe,synth_cells,50321
 monal_dfe,timed_endpoints,45767
 monal_dfe,wire_length_um,205236
+monal_dfe-iq_swap,bench_dsp_cycles_per_output,13.981
+monal_dfe-iq_swap,cell_area_um2,7622.67
+monal_dfe-iq_swap,core_area_um2,16507.5
+monal_dfe-iq_swap,die_area_um2,17070.7
+monal_dfe-iq_swap,excepted_endpoints,24521
+monal_dfe-iq_swap,exceptions,31
+monal_dfe-iq_swap,hold_slack_ns,0.011882
+monal_dfe-iq_swap,max_delays_ns,30.7184
+monal_dfe-iq_swap,period_ns,0.88888
+monal_dfe-iq_swap,power_mw,61.6351
+monal_dfe-iq_swap,setup_slack_ns,0.01822
+monal_dfe-iq_swap,synth_cells,50453
+monal_dfe-iq_swap,timed_endpoints,45788
+monal_dfe-iq_swap,wire_length_um,205854
