@@ -15,18 +15,20 @@ its modulator. The modulator fills the notch at the block's south-west corner
 and abuts both inner edges of the notch, where the modulator data and clk_mod
 enter. This note gives what the chip needs to place, supply, clock and test
 the block. The ports and registers are specified in the interface document,
-and the on-chip clock controllers in the OCC note. Figures are from run 11,
-the build of release 1.0.1, and name how they were measured, except where a
-section names run 10 (release 1.0). Run 11 differs from run 10 in the order
-of the pins within each group, the order of the scan chains and the hold
-buffers, so a run 10 figure is close to run 11's but was not measured on it.
+and the on-chip clock controllers in the OCC note. Figures are from run 12,
+the ECO database of release 1.1, which was built on release 1.0.1's database
+(run 11), and name how they were measured, unless stated otherwise. The ECO
+adds the IQ_SWAP bit of CTRL as three scan flip-flops, 44 gates and one hold
+buffer, and keeps run 11's outline, pins, macros and power grid.
 
 Hand-off views
 ==============
 
 The Makefile builds every view from the checkout into ``build/monal_dfe``.
-``make signoff`` builds them all and then runs the sign-off. The views are
-listed in the following table.
+``make signoff`` builds them all and then runs the sign-off. ``make iq-swap``
+writes release 1.1's views, under the same names, into
+``build/monal_dfe_iq_swap``, and ``make iq-swap-signoff`` then runs its
+sign-off. The views are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -72,9 +74,10 @@ listed in the following table.
 
 The kit has one set of extraction rules, so one SPEF serves the slow, typical
 and fast corners. The sign-off run extracts each corner again from the final
-database, and in run 10 its three files matched ``6_final.spef`` apart from
-the date. The source constraints are ``constraints/common.sdc`` with
-``constraints/func.sdc``, ``shift.sdc`` or ``capture.sdc``.
+database, and in run 12 its three files matched ``6_final.spef`` apart from
+the date (``scripts/spef_compare.sh``). The source constraints are
+``constraints/common.sdc`` with ``constraints/func.sdc``, ``shift.sdc`` or
+``capture.sdc``.
 
 Outline, pins and macros
 ========================
@@ -127,7 +130,7 @@ pins are given in the following table. Each pin lies wholly inside the die,
 The block holds eight SRAMs, one sample bank and one coefficient bank for each
 channel engine. They stand in one column against the east edge, in R0, as
 given in the following table (lower-left corners from the DEF). Each is
-14.630 x 6.000 um. In run 11 the two SRAMs of a pair are 0.048 um apart,
+14.630 x 6.000 um. In run 12 the two SRAMs of a pair are 0.048 um apart,
 which leaves one M4 track between them.
 
 .. list-table::
@@ -173,9 +176,10 @@ output must match that arrival, as the port timing section gives it.
 
 The clock figures are given in the following table. Insertion and skew are
 late arrivals at every register and SRAM clock pin of the clock, including
-the OCC's control flip-flops (``scripts/clock_report.tcl`` for clk_mod and clk_dsp, a timing session on the
-final database for hclk). The mean arrival is the reference of the port
-budgets, taken by the sign-off run midway between early and late arrival.
+the OCC's control flip-flops (``scripts/clock_report.tcl`` for clk_mod and
+clk_dsp, ``scripts/clocking_report.tcl`` for hclk). The mean arrival is the
+reference of the port budgets, taken midway between early and late arrival
+as the SDC takes it (``scripts/clocking_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -187,41 +191,41 @@ budgets, taken by the sign-off run midway between early and late arrival.
      - Mean arrival (ps)
    * - clk_mod
      - SS
-     - 270.5 to 295.8
-     - 25.3
-     - 262.0
+     - 268.6 to 290.0
+     - 21.4
+     - 257.9
    * - clk_mod
      - FF
-     - 163.5 to 193.9
-     - 30.4
-     - 158.9
+     - 157.4 to 185.1
+     - 27.7
+     - 155.8
    * - clk_dsp
      - SS
-     - 242.0 to 270.9
-     - 28.8
-     - 230.3
+     - 242.3 to 273.4
+     - 31.0
+     - 230.7
    * - clk_dsp
      - FF
-     - 147.8 to 168.9
-     - 21.1
-     - 142.2
+     - 145.7 to 169.5
+     - 23.8
+     - 142.6
    * - hclk
      - SS
-     - 184.9 to 195.3
-     - 10.4
-     - 175.1
+     - 182.7 to 197.4
+     - 14.7
+     - 176.2
    * - hclk
      - FF
-     - 112.1 to 120.0
-     - 7.9
-     - 107.8
+     - 113.3 to 120.5
+     - 7.2
+     - 108.3
 
 The specification limits insertion to 350 ps and skew to 80 ps for clk_mod and
 clk_dsp at SS, and the datasheet's clocking section derives the budget. The
 OCC's nine control flip-flops in each fast domain run on the raw clock. Their
-clock arrives 295.8 ps (clk_mod) and 255.1 to 256.2 ps (clk_dsp) after the pin
-at SS, inside both limits, and they do not exchange data with the modulator or
-the port registers.
+clock arrives 282.5 to 282.6 ps (clk_mod) and 256.4 to 257.3 ps (clk_dsp)
+after the pin at SS, inside both limits, and they do not exchange data with
+the modulator or the port registers.
 
 Port timing
 ===========
@@ -230,9 +234,9 @@ Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF. The budgets count from the mean clock arrival above (the
 SDC's reference pin), so the modulator data must change between 318 and
 568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
-466 ps at FF (run 11's mean arrivals of 257.9 and 155.8 ps). The slack of each interface in the func mode is given in the
-following table. A positive slack is margin that the chip may use beyond the
-budget.
+466 ps at FF (run 12's mean arrivals of 257.9 and 155.8 ps). The slack of
+each interface in the func mode is given in the following table. A positive
+slack is margin that the chip may use beyond the budget.
 
 .. list-table::
    :header-rows: 1
@@ -252,28 +256,28 @@ budget.
      - +96.6
    * - ``out_*``
      - output 460 ps, clk_dsp
-     - +389.1
-     - +456.4
-     - +90.5
-     - +43.3
+     - +387.1
+     - +455.5
+     - +90.8
+     - +43.4
    * - AHB-Lite inputs
      - input 1,250 ps, hclk
-     - +810.6
+     - +810.8
      - +998.6
      - +144.0
-     - +62.7
+     - +62.5
    * - AHB-Lite outputs
      - output 1,250 ps, hclk
-     - +999.9
-     - +1085.7
-     - +116.7
-     - +59.4
+     - +999.5
+     - +1085.6
+     - +116.8
+     - +59.5
    * - ``hresetn``
      - input 1,250 ps, hclk
-     - +292.6
-     - +580.8
-     - +280.4
-     - +129.2
+     - +292.1
+     - +580.6
+     - +280.1
+     - +128.9
    * - ``rst_mod_n``, ``rst_dsp_n``
      - asynchronous, one period of the domain
      - +802.7
@@ -282,14 +286,15 @@ budget.
      - none
 
 The scan and test ports are timed at 100 MHz in the shift and capture modes,
-as given in the OCC note. Every port meets hold in every mode at SS, TT and
-FF. The scan inputs hold into the first flip-flops of their chains with
-+22.4 ps at SS and +15.3 ps at FF in the func mode, and the scan outputs with
-+82.6 and +33.3 ps.
+as given in the OCC note. Every port meets hold in every mode at SS and FF.
+The scan inputs hold into the first flip-flops of their chains with
++22.5 ps at SS and +15.3 ps at FF in the func mode, and the scan outputs with
++82.6 and +33.2 ps.
 
 The figures come from ``scripts/port_report.tcl`` on the final database of
-run 11 with its SPEF, one corner loaded in each session. The sign-off run
-also timed TT, which lies between the two.
+run 12 with its SPEF, one corner loaded in each session, in the func mode for
+the table and in all three modes for hold. The sign-off run of run 12 also
+timed TT, which lay between the two.
 
 Power
 =====
@@ -320,7 +325,7 @@ and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
      - 1.080 to 144.936
 
 The chip's grid must reach every strap from M9 through its own via stacks.
-The sign-off run of run 11 found a worst static drop of 14.9 mV (2.12%) on
+The sign-off run of run 12 found a worst static drop of 14.9 mV (2.12%) on
 VDD and 14.8 mV (2.11%) on VSS, both at the coefficient SRAM of engine 3 in
 the north-east corner, with ideal supplies on the M8 pins. It took the 0.7 V supply, the
 workload's power at TT (61.6 mW, or 88 mA) and each SRAM at 2 mW. These are
@@ -351,10 +356,10 @@ described in the OCC note. The block holds no memory BIST, and the SRAMs are
 not on the chains. In functional operation test_mode, scan_en and test_occ_sel
 must be held at 0.
 
-Limits of the run 11 views
+Limits of the run 12 views
 ==========================
 
-The run 11 views hold the following points, which the chip can rely on:
+The run 12 views hold the following points, which the chip can rely on:
 
 - The LEF abstract gives the L outline as an ``OVERLAP`` polygon and
   obstructs M1 to M8 over the L only. The notch is free on every layer, and

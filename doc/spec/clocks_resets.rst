@@ -105,13 +105,12 @@ OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
 therefore exactly one selecting cell and one clock gate, and the tree is built
 of SLVT buffers from a root beside the pin.
 
-The budget and the figures of run 11 are given in the following table. They
+The budget and the figures of run 12 are given in the following table. They
 are late arrivals of the rising edge with extracted parasitics and the
-variation above. The tree and total figures come from
-``scripts/clock_report.tcl`` on the final database, and the OCC figures from a
-timing session on the same database with the func SDC, at the clock gate's
-output. The selecting cell's share was measured on run 10's database, whose
-OCC cells are placed and sized as in run 11.
+variation above. The OCC, tree and total figures come from
+``scripts/clock_report.tcl`` on the final database, the OCC figure at the
+clock gate's output. The selecting cell's share comes from
+``scripts/clocking_report.tcl`` on the same database with the func SDC.
 
 .. list-table::
    :header-rows: 1
@@ -125,31 +124,31 @@ OCC cells are placed and sized as in run 11.
    * - OCC, port to clock gate output
      - 70
      - 98.9
-     - 96.5
+     - 96.8
      - 51.8
-     - 50.4
+     - 50.6
    * - of which the selecting cell
      - 
-     - 34.5
-     - 33.7
-     - 19.9
-     - 19.6
+     - 35.0
+     - 34.1
+     - 20.1
+     - 19.7
    * - Tree, gate output to the latest pin
      - 250
      - 191.1
-     - 176.5
+     - 176.6
      - 133.3
-     - 118.8
+     - 118.9
    * - Insertion, port to the latest pin
      - 350
      - 290.0
-     - 273.0
+     - 273.4
      - 185.1
-     - 169.2
+     - 169.5
    * - Margin
      - 30
      - 60.0
-     - 77.0
+     - 76.6
      - 
      - 
    * - Skew
@@ -157,26 +156,29 @@ OCC cells are placed and sized as in run 11.
      - 21.4
      - 31.0
      - 27.7
-     - 23.7
+     - 23.8
 
-The OCC takes about 29 ps more than its share, and two thirds of its delay is
+The OCC takes 27 to 29 ps more than its share, and two thirds of its delay is
 the clock gate. The tree takes 59 ps (clk_mod) and 73 ps (clk_dsp) less than
 its share, so the insertion keeps 60 ps of margin or more. hclk has no limit
-of its own. In run 10 it passed ``u_hclk_mux`` in 48.7 ps and reached its
-flip-flops 184.9 to 195.3 ps after its port at SS (skew 10.4 ps), and 112.1 to
-120.0 ps at FF (skew 7.9 ps).
+of its own. In run 12 it left ``u_hclk_mux`` 54.0 ps after its port and
+reached its flip-flops 182.7 to 197.4 ps after the port at SS (skew 14.7 ps),
+and 113.3 to 120.5 ps at FF (skew 7.2 ps), as ``scripts/clocking_report.tcl``
+gives them.
 
 The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
 they are not sinks of its tree. They exchange data only with their own OCC's
 cells and the test ports, never with the modulator. Their clock arrives
-282.5 to 282.6 ps (clk_mod) and 255.9 to 256.8 ps (clk_dsp) after the port at
-SS in run 11, and the insertion and skew figures above include them.
+282.5 to 282.6 ps (clk_mod) and 256.4 to 257.3 ps (clk_dsp) after the port at
+SS in run 12, and the insertion and skew figures above include them.
 
 The data ports are budgeted from the mean clock arrival at the registers of
 their clock (the SDC's reference pin). That mean is the latency that the
-modulator's launch must match. The sign-off run of run 11 measured it,
+modulator's launch must match. The sign-off run of run 12 measured it,
 midway between early and late arrival, as given in the following table. The
-offsets of the port registers from the mean were measured on run 10.
+offsets of the port registers were measured on run 12 with
+``scripts/clocking_report.tcl``, from that script's own mean at SS, which
+equals the sign-off run's to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
@@ -190,17 +192,17 @@ offsets of the port registers from the mean were measured on run 10.
      - 257.9
      - 191.0
      - 155.8
-     - 7.2
+     - 5.6
    * - clk_dsp
-     - 230.3
-     - 172.8
-     - 142.5
-     - 2.2
+     - 230.7
+     - 173.0
+     - 142.6
+     - 0.8
    * - hclk
-     - 176.1
-     - 131.6
-     - 108.2
-     - 4.5
+     - 176.2
+     - 131.7
+     - 108.3
+     - 6.3
 
 Modes
 -----
@@ -268,8 +270,9 @@ The 16-cycle wait gives scan_en time to reach every scan flip-flop and every
 clock-gate SE pin before the first pulse. The capture SDC bounds scan_en by
 one scan_clk period (10 ns) from its launching edge to every SE pin and OCC
 synchronizer on clk_mod and clk_dsp, well inside the 19 periods (16.9 ns on
-clk_mod) before the first pulse. In run 10 scan_en reached its last SE pin
-1.63 ns after the port at SS, with 3.06 ns of slack against the bound.
+clk_mod) before the first pulse. In run 12 scan_en reached its last SE pin
+1.96 ns after the port at SS, with 2.74 ns of slack against the bound
+(``scripts/clocking_report.tcl``).
 scan_clk stays selected until the synchronized scan_en has fallen.
 The cell therefore switches to the functional clock only while the gate is
 already closed, and no partial pulse reaches the tree. On the way back, the
@@ -288,9 +291,9 @@ frequencies. It counts, per capture request, the pulses on both OCC outputs,
 and checks their spacing, their width, the wait and the scan_clk pulses in
 shift. ``--broken wait`` and ``--broken pulses`` run the same checks on a copy
 with the wait or the pulse count changed, which must fail. Run on the RTL of
-run 10, it gave exactly two pulses on the selected OCC and none on the other
-for each of the four capture requests, the first 19.0 to 19.4 periods after
-the fall.
+run 12, whose OCC is that of the earlier runs, it gave exactly two pulses on
+the selected OCC and none on the other for each of the four capture requests,
+the first 19.0 to 19.4 periods after the fall, and both broken copies failed.
 
 Resets
 ------
