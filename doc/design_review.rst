@@ -293,3 +293,65 @@ in the following table with the run that covers their fixes.
      - low
      - ``scripts/fifo_report.tcl`` measures them on the final database.
      - FIFO report on the final database, run 11.
+
+5 Review of the I/Q swap change
+===============================
+
+The plan for release 1.1, which adds CTRL IQ_SWAP by a functional ECO on
+release 1.0.1's routed database, was reviewed before the change was made.
+The findings are listed in the following table with the test or run that
+covers each. Run 12 is the ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The output registers hold between strobes through a selection at
+       their D pins, since the kit's flip-flops have no enable. A swap
+       selected by IQ_SWAP alone at the D pin would make out_i load out_q on
+       every edge without a strobe, so the buses would toggle at half the
+       clk_dsp rate. Copying the changed registers' fan-in cones from a new
+       synthesis instead would add about 110 cells and leave about 70 base
+       cells dead.
+     - high
+     - The select is IQ_SWAP and the load strobe together (one NOR2 and one
+       OR2 from total_valid's QN and the clk_dsp copy's QN), in front of
+       each register's own D net. The edit is a script on the database that
+       keeps every base cell, and equivalence against the patched RTL's
+       synthesis proves it.
+     - Bench run test=iq_swap compares both buses on every clk_dsp cycle
+       between strobes. Sign-off equiv and frozen on the ECO, run 12.
+   * - 25
+     - The output registers sample the old IQ_SWAP on the edge that applies
+       the word, so the sample due on that edge is unswapped, while the plan
+       said it was swapped.
+     - medium
+     - The first swapped sample is the first loaded after the applying
+       edge. The interface chapter gives the edges on which a sample has the
+       old setting, either, or the new one.
+     - Bench run test=iq_swap toggles IQ_SWAP 24 times in mid-stream at
+       decimation 4 and judges every sample against that window.
+   * - 26
+     - The holding word bit is an hclk flip-flop. Stitched into a clk_dsp
+       chain, as the plan had it, that chain would hold two capture domains.
+     - medium
+     - Both hclk flip-flops join chain 7 in front of HOLD. Only the clk_dsp
+       copy joins a clk_dsp chain, in front of cfg_hold in chain 4.
+     - Own chain check and shift simulation on the ECO netlist, run 12.
+   * - 27
+     - Repair after the last route and extraction would leave its buffers
+       unrouted in the GDS, so LVS would fail and the SPEF and views would
+       describe the design before repair.
+     - medium
+     - Repair by mode runs on the placed edit. The edit is then routed,
+       extracted and timed in every mode, and the second repair, which
+       changes nothing when every margin is met, is routed in its capture
+       round before the final stage extracts and streams.
+     - Sign-off routing, lvs and parasitics checks on the ECO, run 12. The
+       rebuilt check has nothing to judge, since no view is committed.
