@@ -13,9 +13,10 @@ export TERM ?= xterm
 
 # The C math library picks its exp, log, pow, sin and atan routines by CPU
 # feature, and the FMA and AVX2 ones differ from the baseline ones in the
-# last bit, which the placer follows. Holding every step to the baseline
-# routines makes a build the same on every x86-64 host (implementation
-# chapter, repeatable builds).
+# last bit, which the placer follows. Every step is held to the baseline
+# routines, so that hosts with other CPU features run the same code. Builds
+# have been compared on one CPU model only (implementation chapter,
+# repeatable builds).
 export GLIBC_TUNABLES = glibc.cpu.hwcaps=-AVX2,-FMA
 
 YOSYS    := yosys

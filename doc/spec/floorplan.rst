@@ -473,6 +473,9 @@ forced. Every step still runs with the baseline routines
 (``GLIBC_TUNABLES`` in the Makefile) and without address randomization
 (``setarch -R`` in ``scripts/run_logged.sh``), so that a host with other CPU
 features runs the same code. The first line of every stage log names the CPU.
+Every build compared so far (runs 10 to 12) ran on one CPU model, an Intel
+Xeon Processor at 2.00 GHz with FMA, AVX2 and AVX-512, so equal databases on
+another model are expected from these measures but have not been shown.
 
 One tool step still depends on where the checkout lies. The mirroring
 pass after the clock tree (optimize_mirroring) chose differently for one or
