@@ -82,7 +82,8 @@ Characteristics
 ===============
 
 The block's main characteristics are given in the following table, with the
-figures of run 11, the build of release 1.0.1 from RTL to GDS. Power and IR drop rest
+figures of run 12, release 1.1, which adds CTRL IQ_SWAP to release 1.0.1's
+routed database (run 11) by a functional ECO. Power and IR drop rest
 on the SRAMs' typical-only model and are estimates. The clocking figures are given in the
 clocking section.
 
@@ -92,7 +93,7 @@ clocking section.
 
    * - Characteristic
      - Specification
-     - Run 11
+     - Run 12
      - Measured by
    * - Technology and corners
      - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
@@ -104,7 +105,8 @@ clocking section.
      - RTL parameter
    * - Cells after synthesis / placed
      - about 50,000
-     - 50,321 / 52,643
+     - 50,453 (the patched RTL, for the equivalence check) / 52,691 (release
+       1.0.1's 52,643 and the ECO's 48)
      - sign-off
    * - SRAMs
      - eight single-port 64x28
@@ -112,7 +114,7 @@ clocking section.
      - sign-off
    * - Standard-cell area
      - 
-     - 7,616.1 um2
+     - 7,622.7 um2
      - final stage
    * - Outline (bounding box, notch)
      - L, notch 40% of the width and 35% of the height
@@ -120,7 +122,7 @@ clocking section.
      - sign-off
    * - Utilization of the rows
      - 53% at the start
-     - 59.3% after routing
+     - 59.4% after routing
      - final stage
    * - SLVT share of cells
      - 25% at most
@@ -128,7 +130,7 @@ clocking section.
      - ``scripts/clock_report.tcl``
    * - Setup slack at SS, func and capture / shift
      - 0 or more
-     - +18.2 / +387.2 ps
+     - +18.2 / +387.6 ps
      - sign-off
    * - Hold slack, worst corner, func / shift / capture
      - 0 or more
@@ -148,7 +150,7 @@ clocking section.
      - sign-off, bench
    * - Scan chains
      - one capture domain each
-     - 8 chains of 278 to 889 flip-flops
+     - 8 chains of 280 to 889 flip-flops
      - ``scripts/check_chains.tcl``
 
 .. include:: spec/modulator_path.rst

@@ -135,3 +135,12 @@ without taps.
      - 0
      - 0
      - 7,616
+   * - 12
+     - release 1.0.1 rebuilt from fc40860, then CTRL IQ_SWAP by functional ECO (47 cells by script, one hold buffer)
+     - GDS, ECO route of 98 nets, full sign-off and release 1.1
+     - +18.2 / +166.7 (extracted)
+     - 0
+     - +11.9 in every mode (+22.5 at SS)
+     - 0
+     - 163 to 0 after ECO iterations 0 to 5
+     - 7,623

@@ -29,7 +29,7 @@ puts "picture: [llength $added] new cells marked"
 
 # Labels beside the two groups of new cells, in um to the right (+) or left
 # (-) of the group
-foreach {pattern text offset} {u_regs.* "CTRL IQ_SWAP" 9.0 u_channel.* "output selection" -30.0} {
+foreach {pattern text offset} {u_regs.* "CTRL IQ_SWAP" -24.0 u_channel.* "output selection" -30.0} {
     set xs {}
     set ys {}
     foreach inst $added {
