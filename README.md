@@ -135,6 +135,9 @@ locked limits, the design, the testbench, coverage and mutants, takes the flow
 from RTL through the legalized placement with the floorplan and chain checks, runs
 `signoff --early` on the placed database, simulates both OCCs and runs the
 four-state check on the RTL (each also on broken copies, which must fail).
+For release 1.1 it also applies the patches of `eco/iq_swap` to a copy,
+runs `signoff` on the patched design, testbench and coverage, and runs the
+fifteen hand-made mutants of the new logic, each of which must be caught.
 `make place` builds the placed database. `make signoff` builds the whole
 block to GDS with the hold ECO, the routed picture and the hand-off views
 (LEF abstract of the L, Liberty by mode and corner, netlist, SPEF, SDC by
