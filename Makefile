@@ -257,9 +257,3 @@ $(BUILD)/reports/6_eco_check_%.rpt: $(BUILD)/6_eco.spef constraints/common.sdc c
 $(BUILD)/reports/6_eco_slack.rpt: $(ECO_CHECKS)
 	awk 'NR == 1 || $$1 != "mode"' $^ > $@
 	cat $@
-
-# ============================================================================
-# Release 1.1: IQ_SWAP by functional ECO on release 1.0.1
-# ============================================================================
-
-include eco/iq_swap/iq_swap.mk

@@ -84,7 +84,9 @@
       "+test=back_to_back +seed=1",
       "+test=back_to_back +seed=2",
       "+test=backlog",
-      "+test=scan_capture"
+      "+test=scan_capture",
+      "+test=iq_swap",
+      "+test=iq_swap_resets"
     ]
   },
   "spec": "doc/specification.rst",

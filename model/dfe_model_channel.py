@@ -107,7 +107,7 @@ def design_coefficients(decim):
 # Bit-exact filter
 # ----------------------------------------------------------------------------
 
-def channel_filter(samples, coefs, decim):
+def channel_filter(samples, coefs, decim, iq_swap=False):
     if not samples:
         return []
     taps = TAPS_PER_DECIMATION * decim
@@ -128,7 +128,8 @@ def channel_filter(samples, coefs, decim):
     for index in range(0, len(samples), decim):
         out_i = saturate((int(sum_i[index]) + half) >> OUTPUT_SHIFT, OUTPUT_BITS)
         out_q = saturate((int(sum_q[index]) + half) >> OUTPUT_SHIFT, OUTPUT_BITS)
-        outputs.append((out_i, out_q))
+        # CTRL IQ_SWAP (release 1.1) exchanges the two output parts
+        outputs.append((out_q, out_i) if iq_swap else (out_i, out_q))
     return outputs
 
 

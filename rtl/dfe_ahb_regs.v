@@ -33,7 +33,7 @@ module dfe_ahb_regs #(
   output wire                      tap_ack,
 
   output reg                       dsp_config_req,
-  output reg  [2:0]                dsp_config_word,
+  output reg  [3:0]                dsp_config_word,
   input  wire                      dsp_config_ack,
   output reg                       coef_req,
   output reg  [35:0]               coef_word,
@@ -154,6 +154,7 @@ module dfe_ahb_regs #(
 
   reg        hold;
   reg  [1:0] decim;
+  reg        iq_swap;
   reg        freeze;
   reg  [3:0] step;
   reg        mod_resend;
@@ -214,6 +215,15 @@ module dfe_ahb_regs #(
     end
   end
 
+  // CTRL IQ_SWAP (release 1.1): no rule refuses it, so it follows every
+  // CTRL write that ends OKAY
+  always @(posedge clk) begin
+    if (!hresetn)
+      iq_swap <= 1'b0;
+    else if (ctrl_go)
+      iq_swap <= write_data[3];
+  end
+
   // Resend after hresetn and after each fast reset
   always @(posedge clk) begin
     if (!hresetn)
@@ -241,7 +251,7 @@ module dfe_ahb_regs #(
 
   always @(posedge clk) begin
     if (dsp_send)
-      dsp_config_word <= ctrl_go ? write_data[2:0] : {decim, hold};
+      dsp_config_word <= ctrl_go ? write_data[3:0] : {iq_swap, decim, hold};
   end
 
   always @(posedge clk) begin
@@ -341,7 +351,7 @@ module dfe_ahb_regs #(
     if (select_id)
       read_value = ID_VALUE;
     if (select_ctrl)
-      read_value = {29'd0, decim, hold};
+      read_value = {28'd0, iq_swap, decim, hold};
     if (select_cancel)
       read_value = {24'd0, step, 3'd0, freeze};
     if (select_status)

@@ -12,6 +12,7 @@ module dfe_channel_filter (
     input  wire        fifo_flush,
     input  wire        cfg_hold,
     input  wire [1:0]  cfg_decim,
+    input  wire        cfg_iq_swap,
     output reg         held,
     input  wire        coef_write,
     input  wire [7:0]  coef_addr,
@@ -362,10 +363,16 @@ module dfe_channel_filter (
     wire fits_i = &total_i[35:26] | ~|total_i[35:26];
     wire fits_q = &total_q[35:26] | ~|total_q[35:26];
 
+    wire [15:0] result_i = fits_i ? total_i[26:11] : {total_i[35], {15{~total_i[35]}}};
+    wire [15:0] result_q = fits_q ? total_q[26:11] : {total_q[35], {15{~total_q[35]}}};
+
+    // CTRL IQ_SWAP (release 1.1) selects the parts only on a load, so each
+    // register holds its own value between loads. The registers see the old
+    // cfg_iq_swap on the edge that applies a new one.
     always @(posedge clk) begin
         if (total_valid) begin
-            out_i <= fits_i ? total_i[26:11] : {total_i[35], {15{~total_i[35]}}};
-            out_q <= fits_q ? total_q[26:11] : {total_q[35], {15{~total_q[35]}}};
+            out_i <= cfg_iq_swap ? result_q : result_i;
+            out_q <= cfg_iq_swap ? result_i : result_q;
         end
     end
 

@@ -9,10 +9,11 @@ module dfe_dsp_config (
   input  wire        scan_en,
 
   input  wire        config_req,
-  input  wire [2:0]  config_word,
+  input  wire [3:0]  config_word,
   output wire        config_ack,
   output reg         cfg_hold,
   output reg  [1:0]  cfg_decim,
+  output reg         cfg_iq_swap,
 
   input  wire        coef_req,
   input  wire [35:0] coef_word,
@@ -56,6 +57,14 @@ module dfe_dsp_config (
       cfg_hold  <= config_word[0];
       cfg_decim <= config_word[2:1];
     end
+  end
+
+  // CTRL IQ_SWAP (release 1.1), applied on the same edge as HOLD and DECIM
+  always @(posedge clk) begin
+    if (host_reset)
+      cfg_iq_swap <= 1'b0;
+    else if (config_capture)
+      cfg_iq_swap <= config_word[3];
   end
 
   // ==========================================================================

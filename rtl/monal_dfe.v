@@ -146,6 +146,7 @@ module monal_dfe #(
 
   wire        cfg_hold;
   wire [1:0]  cfg_decim;
+  wire        cfg_iq_swap;
   wire        held;
   wire        coef_write;
   wire [7:0]  coef_addr;
@@ -161,6 +162,7 @@ module monal_dfe #(
     .fifo_flush (fifo_flush),
     .cfg_hold   (cfg_hold),
     .cfg_decim  (cfg_decim),
+    .cfg_iq_swap(cfg_iq_swap),
     .held       (held),
     .coef_write (coef_write),
     .coef_addr  (coef_addr),
@@ -181,7 +183,7 @@ module monal_dfe #(
   wire [CANCEL_TAPS*48-1:0] tap_word;
   wire                      tap_ack;
   wire                      dsp_config_req;
-  wire [2:0]                dsp_config_word;
+  wire [3:0]                dsp_config_word;
   wire                      dsp_config_ack;
   wire                      coef_req;
   wire [35:0]               coef_word;
@@ -252,6 +254,7 @@ module monal_dfe #(
     .config_ack   (dsp_config_ack),
     .cfg_hold     (cfg_hold),
     .cfg_decim    (cfg_decim),
+    .cfg_iq_swap  (cfg_iq_swap),
     .coef_req     (coef_req),
     .coef_word    (coef_word),
     .coef_ack     (coef_ack),

@@ -31,14 +31,9 @@ signoff run signoff/monal_dfe.toml --only lock,design,bench,coverage,mutants -j 
     --out build/signoff/ci_function > build/ci_function.log 2>&1 &
 function_job=$!
 
-# Release 1.1: the patched copy's bench, coverage and new-logic mutants
-{
-    make --no-print-directory iq-swap-source &&
-    signoff run signoff/monal_dfe_iq_swap.toml --only lock,design,bench,coverage -j 2 \
-        --out build/signoff/ci_iq_swap &&
-    eco/iq_swap/mutants/run.sh build/monal_dfe_iq_swap/src
-} > build/ci_iq_swap.log 2>&1 &
-iq_swap_job=$!
+# Hand-made mutants of the IQ_SWAP logic, each to be caught
+THREADS=2 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
+hand_mutants_job=$!
 
 THREADS=8 scripts/ci_flow.sh > build/ci_flow.log 2>&1
 flow_status=$?
@@ -49,9 +44,8 @@ wait $function_job || status=1
 cat build/ci_function.log
 grep -q "^SIGNOFF PARTIAL" build/ci_function.log || status=1
 
-wait $iq_swap_job || status=1
-grep -E "^(PASS|FAIL|SIGNOFF|MUTANTS)|caught|survived" build/ci_iq_swap.log
-grep -q "^SIGNOFF PARTIAL" build/ci_iq_swap.log || status=1
+wait $hand_mutants_job || status=1
+cat build/ci_hand_mutants.log
 
 # Constraints and taps on the placed database
 if [ $flow_status -eq 0 ]; then

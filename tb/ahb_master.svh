@@ -46,6 +46,7 @@
   int          xfer_waits        [MAX_TRANSFERS];
   int          xfer_address_edge [MAX_TRANSFERS];
   int          xfer_end_edge     [MAX_TRANSFERS];
+  int          xfer_swap_id      [MAX_TRANSFERS];
   int          xfer_count;
   int          xfer_in_data_phase;
 
@@ -109,6 +110,7 @@
     xfer_resp[xfer_count]    = -1;
     xfer_rdata[xfer_count]   = 32'd0;
     xfer_waits[xfer_count]   = 0;
+    xfer_swap_id[xfer_count] = 0;
     wait_range(addr, write, xfer_wait_min[xfer_count], xfer_wait_max[xfer_count]);
     xfer_count = xfer_count + 1;
   endfunction
@@ -140,9 +142,12 @@
     bit          ready;
     bit          response;
     logic [31:0] read_data;
+    real         edge_time;
+    real         previous_edge_time;
     issue = 0;
     active = -1;
     ahb_abandon = 1'b0;
+    edge_time = $realtime;
 
     while ((issue < xfer_count || active >= 0) && !ahb_abandon) begin
       // Address and data phase
@@ -161,6 +166,8 @@
       ahb_hwdata = active >= 0 ? xfer_wdata[active] : random_next();
 
       bus_edge();
+      previous_edge_time = edge_time;
+      edge_time = $realtime;
       ready = ahb_hreadyout;
       response = ahb_hresp;
       read_data = ahb_hrdata;
@@ -180,6 +187,11 @@
         xfer_resp[active] = response ? RESP_ERROR : RESP_OKAY;
         xfer_rdata[active] = read_data;
         xfer_end_edge[active] = epoch_edge;
+
+        // A CTRL write that ends OKAY was sent on the edge that started its
+        // OKAY cycle, and IQ_SWAP crosses with it
+        if (!response && xfer_write[active] && xfer_size[active] == 3'd2 && xfer_addr[active][11:2] == 10'd1)
+          xfer_swap_id[active] = swap_change(previous_edge_time, xfer_wdata[active][3]);
 
         // A fast-domain access refused for a reset waits only the three
         // cycles that every such access waits

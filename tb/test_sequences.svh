@@ -36,6 +36,10 @@
     return {29'd0, code[1:0], hold};
   endfunction
 
+  function automatic logic [31:0] ctrl_swap_word(bit hold, int code, bit swap);
+    return {28'd0, swap, code[1:0], hold};
+  endfunction
+
   function automatic logic [31:0] cancel_word(bit freeze, int step);
     return {24'd0, step[3:0], 3'd0, freeze};
   endfunction
@@ -59,7 +63,7 @@
   function automatic void apply_ctrl(logic [31:0] value);
     bit was_held;
     was_held = ctrl_shadow[0];
-    ctrl_shadow = {29'd0, value[2:0]};
+    ctrl_shadow = {28'd0, value[3:0]};
     if (was_held && !value[0]) begin
       decimation = 4 << value[2:1];
       filter_running = 1'b1;
@@ -103,6 +107,12 @@
   task automatic write_ctrl(bit hold, int code, int expect_resp = RESP_OKAY);
     xfer_clear();
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(hold, code), expect_resp);
+    run_and_apply();
+  endtask
+
+  task automatic write_ctrl_swap(bit hold, int code, bit swap, int expect_resp = RESP_OKAY);
+    xfer_clear();
+    xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(hold, code, swap), expect_resp);
     run_and_apply();
   endtask
 
@@ -235,6 +245,7 @@
     #(AHB_SKEW);
     hresetn = level;
     if (!level) begin
+      void'(swap_change($realtime, 1'b0));
       ctrl_shadow = CTRL_RESET;
       cancel_shadow = CANCEL_RESET;
       if (filter_running)
@@ -907,18 +918,19 @@
     xfer_set_size(3'd0);
     run_and_apply();
 
-    // CTRL fields, DECIM 3 and the unlisted bits
+    // CTRL fields, DECIM 3 and the unlisted bits. From release 1.1 bit 3 is
+    // IQ_SWAP, so it reads back.
     xfer_clear();
     xfer_add(ADDR_CTRL, 1'b1, 32'hFFFF_FFF9, RESP_OKAY);
-    xfer_add(ADDR_CTRL, 1'b0, CTRL_RESET, RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b1, 0, 1'b1), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(1'b1, 3), RESP_ERROR);
-    xfer_add(ADDR_CTRL, 1'b0, CTRL_RESET, RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b1, 0, 1'b1), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(1'b1, 2), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b0, ctrl_word(1'b1, 2), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(1'b1, 1), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b0, ctrl_word(1'b1, 1), RESP_OKAY);
     xfer_add(ADDR_CTRL, 1'b1, 32'hFFFF_FFF8 | ctrl_word(1'b1, 0), RESP_OKAY);
-    xfer_add(ADDR_CTRL, 1'b0, CTRL_RESET, RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b1, 0, 1'b1), RESP_OKAY);
     xfer_add(ADDR_COEF + 12'h100, 1'b0, 32'd0, RESP_OKAY);
     run_and_apply();
 
@@ -939,7 +951,7 @@
     xfer_set_trans(TRANS_BUSY, 1'b1);
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(1'b1, 2), RESP_OKAY);
     xfer_set_trans(TRANS_NONSEQ, 1'b0);
-    xfer_add(ADDR_CTRL, 1'b0, CTRL_RESET, RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b1, 0, 1'b1), RESP_OKAY);
     xfer_set_trans(TRANS_SEQ, 1'b1);
     xfer_add(ADDR_CTRL, 1'b1, ctrl_word(1'b1, 2), RESP_OKAY);
     xfer_set_trans(TRANS_SEQ, 1'b1);
@@ -1005,6 +1017,177 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Run: IQ_SWAP
+  // --------------------------------------------------------------------------
+
+  task automatic wait_strobe();
+    do
+      @(posedge clk_dsp);
+    while (out_valid !== 1'b1);
+  endtask
+
+  // Each write starts 1 to 6 hclk cycles after a strobe, one cycle later
+  // than the one before, so that over the run samples are loaded on every
+  // edge of the crossing window
+  task automatic swap_toggles(int count);
+    for (int n = 0; n < count; n++) begin
+      logic [31:0] value;
+      value = ctrl_swap_word(1'b0, ctrl_shadow[2:1], !ctrl_shadow[3]);
+      wait_strobe();
+      ahb_idle(1 + n % 6);
+      xfer_clear();
+      xfer_add(ADDR_CTRL, 1'b1, value, RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b0, value, RESP_OKAY);
+      run_and_apply();
+      wait_exact(2);
+    end
+  endtask
+
+  task automatic test_iq_swap();
+    int between;
+
+    load_stream("tone", "s8", 1'b0);
+    start_up();
+    start_epoch("tone", "s8", 1'b0);
+    prepare_random_coefs(0, 191);
+    write_coefs(0, 191);
+
+    // IQ_SWAP 0 gives the release 1.0.1 stream
+    write_ctrl_swap(1'b0, 0, 1'b0);
+    wait_exact(2);
+    output_watch(4);
+    wait_exact(12);
+
+    // IQ_SWAP alone, in mid-stream at decimation 4
+    swap_toggles(24);
+    $display("IQ_SWAP toggles: %0d samples on edges 2 and 3, %0d on edges 5 and 6, longest strobe gap %0d",
+             swap_near_old, swap_near_new, cadence_longest);
+    if (swap_near_old == 0 || swap_near_new == 0)
+      fail("the toggles left edges 2 and 3 or edges 5 and 6 of the window without a sample");
+
+    // A DECIM change while running is refused, IQ_SWAP with it
+    xfer_clear();
+    xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, 1, !ctrl_shadow[3]), RESP_ERROR);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_shadow, RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, 3, !ctrl_shadow[3]), RESP_ERROR);
+    xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b1, 2, !ctrl_shadow[3]), RESP_ERROR);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_shadow, RESP_OKAY);
+    run_and_apply();
+    wait_exact(6);
+
+    // Back-to-back IQ_SWAP writes while running. Odd pairs change the
+    // setting and back, even pairs write the old value first.
+    between = 0;
+    for (int n = 0; n < 8; n++) begin
+      bit swap;
+      swap = ctrl_shadow[3];
+      wait_strobe();
+      ahb_idle(1 + n % 5);
+      xfer_clear();
+      xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, 0, n % 2 ? !swap : swap), RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, 0, n % 2 ? swap : !swap), RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b0, 0, n % 2 ? swap : !swap), RESP_OKAY);
+      run_and_apply();
+      wait_exact(2);
+      if (n % 2)
+        between = between + swap_settled[xfer_swap_id[0]];
+    end
+    $display("IQ_SWAP back to back: %0d samples between the two settings", between);
+    if (between == 0)
+      fail("no sample showed the first of two back-to-back IQ_SWAP writes");
+
+    // Decimations 8, 16 and 4, released swapped. The hold keeps DECIM, and
+    // the release right behind it sets the next one.
+    for (int n = 0; n < 3; n++) begin
+      int code;
+      code = (n + 1) % 3;
+      output_watch(0);
+      xfer_clear();
+      xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b1, ctrl_shadow[2:1], n != 1), RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, code, 1'b1), RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b0, code, 1'b1), RESP_OKAY);
+      run_and_apply();
+      wait_exact(2);
+      output_watch(4 << code);
+      wait_exact(10);
+    end
+    read_registers();
+    finish(160);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run: IQ_SWAP through each reset
+  // --------------------------------------------------------------------------
+
+  localparam real SLOW_AHB_PERIOD = 10.0;
+
+  task automatic test_iq_swap_resets();
+    load_stream("tone", "s8", 1'b0);
+    start_up();
+    start_epoch("tone", "s8", 1'b0);
+    prepare_random_coefs(0, 47);
+    write_coefs(0, 47);
+
+    // rst_dsp_n alone after one CTRL write and after four: the clk_dsp copy
+    // and the resend keep IQ_SWAP, so the engines restart swapped. The
+    // second time hclk runs slow, so that the engines restart before the
+    // resend arrives and the first outputs show the clk_dsp copy alone.
+    write_ctrl_swap(1'b0, 0, 1'b1);
+    wait_exact(10);
+    for (int n = 0; n < 2; n++) begin
+      output_watch(0);
+      if (n == 1)
+        ahb_period = SLOW_AHB_PERIOD;
+      dsp_reset_in_traffic();
+      wait_exact(2);
+      ahb_period = 2.5;
+      output_watch(4);
+      wait_exact(16);
+
+      // Three more writes, the last two swapped
+      if (n == 0) begin
+        for (int m = 0; m < 3; m++) begin
+          write_ctrl_swap(1'b0, 0, m > 0);
+          wait_exact(2);
+        end
+      end
+    end
+
+    // hresetn in traffic, then a read in its first cycle: IQ_SWAP is back
+    // to 0, and a release of HOLD alone runs straight
+    output_watch(0);
+    pulse_ahb_reset(10);
+    hresetn = 1'b1;
+    xfer_clear();
+    xfer_add(ADDR_CTRL, 1'b0, CTRL_RESET, RESP_OKAY);
+    xfer_add(ADDR_CANCEL, 1'b0, CANCEL_RESET, RESP_OKAY);
+    xfer_add(ADDR_STATUS, 1'b0, 32'd0, RESP_OKAY);
+    run_and_apply();
+    expect_held(11);
+    write_ctrl(1'b0, 0);
+    wait_exact(2);
+    output_watch(4);
+    wait_exact(12);
+
+    // Swapped and held, hresetn, and a swapped release in its first cycle
+    write_ctrl_swap(1'b0, 0, 1'b1);
+    wait_exact(4);
+    output_watch(0);
+    write_ctrl_swap(1'b1, 0, 1'b1);
+    pulse_ahb_reset(12);
+    hresetn = 1'b1;
+    xfer_clear();
+    xfer_add(ADDR_CTRL, 1'b1, ctrl_swap_word(1'b0, 0, 1'b1), RESP_OKAY);
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b0, 0, 1'b1), RESP_OKAY);
+    run_and_apply();
+    wait_exact(2);
+    output_watch(4);
+    wait_exact(12);
+    read_registers();
+    finish(80);
+  endtask
+
+  // --------------------------------------------------------------------------
   // End of a run
   // --------------------------------------------------------------------------
 
@@ -1030,6 +1213,81 @@
 
   localparam real WATCHDOG_NS = 40000.0;
 
+  // Each run is a process of its own. Verilator inlines every task into the
+  // process that calls it, and its build time grows much faster than the
+  // size of one process.
+  bit run_started = 1'b0;
+
+  initial begin
+    wait (run_started);
+    if (test_name == "workload")
+      test_workload();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "coef")
+      test_coef();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "image")
+      test_image();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "resets")
+      test_resets();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "coef_reset")
+      test_coef_reset();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "back_to_back")
+      test_back_to_back();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "backlog")
+      test_backlog();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "scan_capture")
+      test_scan_capture();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "iq_swap")
+      test_iq_swap();
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "iq_swap_resets")
+      test_iq_swap_resets();
+  end
+
+  function automatic bit run_known(string name);
+    case (name)
+      "workload", "coef", "image", "resets", "coef_reset", "back_to_back", "backlog", "scan_capture",
+      "iq_swap", "iq_swap_resets":
+        return 1'b1;
+      default:
+        return 1'b0;
+    endcase
+  endfunction
+
   task automatic run_test();
     fork
       begin
@@ -1040,22 +1298,9 @@
       end
     join_none
 
-    if (test_name == "workload")
-      test_workload();
-    else if (test_name == "coef")
-      test_coef();
-    else if (test_name == "image")
-      test_image();
-    else if (test_name == "resets")
-      test_resets();
-    else if (test_name == "coef_reset")
-      test_coef_reset();
-    else if (test_name == "back_to_back")
-      test_back_to_back();
-    else if (test_name == "backlog")
-      test_backlog();
-    else if (test_name == "scan_capture")
-      test_scan_capture();
+    if (run_known(test_name)) begin
+      run_started = 1'b1;
+    end
     else begin
       fail($sformatf("no run named test=%s", test_name));
       $finish;

@@ -1,25 +1,22 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# run.sh : hand-made mutants of the IQ_SWAP logic
+# hand_mutants.sh : hand-made mutants of the IQ_SWAP logic
 # ----------------------------------------------------------------------------
-# Usage: eco/iq_swap/mutants/run.sh SOURCE [PATCH ...]
-# SOURCE is the patched copy (make iq-swap-source). With no patch named,
-# every patch here is run. The exit status is 1 when the unmutated copy fails
-# or a mutant survives. OUT sets the work folder and THREADS the number of
-# threads.
+# Usage: scripts/hand_mutants.sh [PATCH ...]
+# With no patch named, every patch in tests/cases/mutants is run. The exit
+# status is 1 when the unmutated RTL fails or a mutant survives. OUT sets the
+# work folder and THREADS the number of threads.
 
 set -u
-here=$(cd "$(dirname "$0")" && pwd)
-root=$(realpath "${1:?usage: run.sh SOURCE [PATCH ...]}")
-shift
-out=${OUT:-$(dirname "$root")/mutants}
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$(realpath -m "${OUT:-$root/build/hand_mutants}")
 threads=${THREADS:-4}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 
 if [ $# -gt 0 ]; then
   mapfile -t patches < <(realpath "$@")
 else
-  patches=("$here"/*.patch)
+  patches=("$root"/tests/cases/mutants/*.patch)
 fi
 cd "$root"
 
