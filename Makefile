@@ -49,12 +49,12 @@ $(BUILD)/2_floorplan.odb: $(BUILD)/2_1_floorplan.odb flow/monal_dfe/pdn.tcl $(CO
 
 global: $(BUILD)/3_1_global.odb
 
-$(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb flow/monal_dfe/place.tcl $(CONFIG) $(wildcard flow/lib/scan.tcl)
+$(BUILD)/3_1_global.odb: $(BUILD)/2_floorplan.odb flow/monal_dfe/place.tcl $(CONFIG) flow/lib/spares.tcl $(wildcard flow/lib/scan.tcl)
 	$(RUN) $(BUILD)/logs/3_1_global.log $(OPENROAD) flow/monal_dfe/place.tcl
 
 place: $(BUILD)/3_place.odb $(BUILD)/reports/3_place.png
 
-$(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/monal_dfe/repair.tcl $(CONFIG)
+$(BUILD)/3_place.odb: $(BUILD)/3_1_global.odb flow/monal_dfe/repair.tcl $(CONFIG) flow/lib/mirror.tcl
 	$(RUN) $(BUILD)/logs/3_2_repair.log $(OPENROAD) flow/monal_dfe/repair.tcl
 
 $(BUILD)/reports/3_place.png: $(BUILD)/3_place.odb flow/lib/picture.tcl
@@ -77,7 +77,7 @@ clean:
 
 .PHONY: cts route final gds views signoff clock-report
 
-TREE_LIB  := $(FLOW_LIB) flow/lib/tree.tcl
+TREE_LIB  := $(FLOW_LIB) flow/lib/tree.tcl flow/lib/mirror.tcl
 FLOW_SDC  := constraints/common.sdc constraints/flow.sdc
 KLAYOUT   := klayout -zz
 

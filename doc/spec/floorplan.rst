@@ -67,18 +67,23 @@ Outline
 -------
 
 The outline is the bounding box W by H less the modulator's notch at the
-south-west corner, 0.40 W wide and 0.35 H tall. The floorplan solves for W
-with H = W / 1.25 (the aspect ratio of the first estimate) so that the
-L-shaped core, inside a 1.08 um margin, holds the synthesized cells and SRAMs
-at the starting utilization of 53%. The core area is
+south-west corner, 0.40 W wide and 0.35 H tall. Releases 1.0 and 1.1 solved
+for W with H = W / 1.25 so that the L-shaped core, inside a 1.08 um margin,
+held the synthesized cells and SRAMs at the starting utilization of 53%. The
+core area is
 
     A = (W - 0.40 W - 2m) (H - 2m) + 0.40 W (H - 0.35 H - 2m)
 
-with m = 1.08 um. For 7,498 um2 of cells and SRAMs this gives W = 146.232 um
-and H = 116.910 um (the notch is 58.482 by 41.040 um), snapped to the site
-width and the row height. The die is drawn as the L itself, so the notch has
-no rows, no cells and no power grid, and it carries a routing obstruction on
-every layer as well. Signals route on M2 to M7.
+with m = 1.08 um, snapped to the site width and the row height. That gave
+W = 146.016 um and H = 116.910 um (the notch is 58.428 by 41.040 um, the core
+14,109.6 um2 and the die 17,070.7 um2). The chip's floorplan reserves that
+outline, so from release 2.0 it is held as it is, with the rows, the power
+grid, the SRAM places and the pin places that follow from it, and the
+starting utilization is reported instead of set. IQ_SWAP's cells take it from
+53.0% to 53.1% (7,492.1 um2 of cells and SRAMs in the 2.0 synthesis). The
+die is drawn as the L itself, so the notch has no rows, no cells and no power
+grid, and it carries a routing obstruction on every layer as well. Signals
+route on M2 to M7.
 
 Regions and macros
 ------------------
@@ -477,18 +482,20 @@ Every build compared so far (runs 10 to 12) ran on one CPU model, an Intel
 Xeon Processor at 2.00 GHz with FMA, AVX2 and AVX-512, so equal databases on
 another model are expected from these measures but have not been shown.
 
-One tool step still depends on where the checkout lies. The mirroring
-pass after the clock tree (optimize_mirroring) chose differently for one or
-two of its 15,600 flips when the checkout and build paths differed: two
-builds at the same paths gave equal databases, and three at different paths
-gave three (15,605, 15,606 and 15,607 cells mirrored). Its result repeated
-at one path and with address randomization on, and changed with the path,
-which points to an order by object address inside the tool; the heap's
-layout changes with the length of the path strings that a session holds.
-In run 11
-the two builds differed by one hold buffer's orientation after the tree,
-and the global route stage's legalization brought them back to equal
-databases, which the later stages kept.
+One tool step depended on where the checkout lies. The kit's mirroring pass
+(optimize_mirroring), after placement and after the clock tree, chose
+differently for one or two of its 15,600 flips when the checkout and build
+paths differed (three builds at different paths mirrored 15,605, 15,606 and
+15,607 cells, and in run 11 two builds differed by one hold buffer's
+orientation after the tree). The tool's source shows the cause. It collects
+the nets from a hash map keyed by the net object's address, sorts them by
+half-perimeter with a sort that keeps no order among equal lengths, and
+flips candidates greedily in that order, so nets of equal length are taken
+in address order, and the heap's layout changes with the length of the path
+strings that a session holds. From release 2.0 the flow runs the same greedy
+pass from its own script (``flow/lib/mirror.tcl``), with the nets ordered by
+length and then by name. On release 1.0.1's legalized global placement it flipped as many cells as
+the tool (13,838) to the same wire length (162,275.1 um from 165,313.8 um).
 
 ``make signoff`` writes a digest of every stage database to
 ``reports/digests.txt``: the synthesized netlist's hash, and for each database

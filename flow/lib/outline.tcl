@@ -10,32 +10,12 @@ proc snap {value grid} {
 # Size
 # ============================================================================
 
-# L-shaped core area (um2) of a bounding box W x H with the notch cut out
-proc core_area_of {width height} {
-    global notch_width_ratio notch_height_ratio core_margin
+# L-shaped core area (um2) of the outline, the notch cut out
+proc core_area {} {
+    global die_width die_height core_margin
+    lassign [notch_corner] nx ny
     set m $core_margin
-    set nx [expr {$notch_width_ratio * $width}]
-    set ny [expr {$notch_height_ratio * $height}]
-    return [expr {($width - $nx - 2 * $m) * ($height - 2 * $m) + $nx * ($height - $ny - 2 * $m)}]
-}
-
-# Sets die_width and die_height so that the core holds the given cell and
-# macro area at the starting utilization, with the planned aspect ratio.
-proc size_outline {area} {
-    global die_width die_height start_utilization aspect_ratio
-    set wanted [expr {$area / $start_utilization}]
-    set low 10.0
-    set high 1000.0
-    while {$high - $low > 0.001} {
-        set width [expr {($low + $high) / 2.0}]
-        if {[core_area_of $width [expr {$width / $aspect_ratio}]] < $wanted} {
-            set low $width
-        } else {
-            set high $width
-        }
-    }
-    set die_width [snap $high 0.054]
-    set die_height [snap [expr {$high / $aspect_ratio}] 0.27]
+    return [expr {($die_width - $nx - 2 * $m) * ($die_height - 2 * $m) + $nx * ($die_height - $ny - 2 * $m)}]
 }
 
 # Takes die_width and die_height from a loaded block's die bounding box

@@ -45,12 +45,11 @@ set synth_tie_low       {TIELOx1_ASAP7_75t_L L}
 # Floorplan
 # ============================================================================
 
-# Outline: the bounding box less the modulator's south-west notch. The
-# floorplan sizes it so that the core holds the synthesized cells and SRAMs
-# at the specification's starting utilization, with the aspect ratio of the
-# first estimate (145 x 116 um); later stages read it back from the die.
-set start_utilization   0.53
-set aspect_ratio        1.25
+# Outline: the bounding box less the modulator's south-west notch. It is
+# held at release 1.x's size, which the chip's floorplan reserves, so the
+# starting utilization is reported rather than set (about 53%).
+set die_width           146.016
+set die_height          116.910
 set notch_width_ratio   0.40
 set notch_height_ratio  0.35
 
@@ -118,6 +117,27 @@ set place_density       0.70
 set scan_enable_port    scan_en
 set scan_exclude        {*sync_stage* *reset_pipe*}
 set scan_chains         {clk_mod {0 1 2 3} clk_dsp {4 5 6} hclk {7}}
+
+# Spare groups for a metal-only change of up to about 20 gates and two flops,
+# the mix of release 1.1's edit with buffers for hold and drive fixes. The
+# lattice's diamonds have a radius of 17 um, and every point of the core is
+# planned within 18 um of a group, which leaves 2 um of the 20 um reach for
+# legalization. The rows are the one below the point, its own and the one
+# above.
+set spare_rows {
+    {ao0 AO22x1_ASAP7_75t_R ao1 AO22x1_ASAP7_75t_R ao2 AO22x1_ASAP7_75t_R ao3 AO22x1_ASAP7_75t_R
+     nand0 NAND2x1_ASAP7_75t_R nand1 NAND2x1_ASAP7_75t_R}
+    {ff0 SDFHx1_ASAP7_75t_R tie TIELOx1_ASAP7_75t_R ff1 SDFHx1_ASAP7_75t_R}
+    {nor0 NOR2x1_ASAP7_75t_R nor1 NOR2x1_ASAP7_75t_R aoi0 AOI22x1_ASAP7_75t_R oai0 OAI21x1_ASAP7_75t_R
+     inv0 INVx1_ASAP7_75t_R inv1 INVx1_ASAP7_75t_R buf0 BUFx2_ASAP7_75t_R buf1 BUFx2_ASAP7_75t_R}
+}
+set spare_tie           {tie TIELOx1_ASAP7_75t_R}
+set spare_pitch_x       34.0
+set spare_pitch_y       17.0
+set spare_plan_reach    18.0
+set spare_reach         20.0
+set spare_half_width    2.0
+set spare_half_height   0.41
 
 # Repair may size scan flops and clock gates, which synthesis never maps.
 set place_dont_use      {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DLL* DHL* SDFL*}

@@ -6,6 +6,7 @@ source $::env(ROOT)/flow/lib/open.tcl
 source $root/flow/lib/report.tcl
 source $root/flow/lib/tree.tcl
 source $root/flow/lib/outline.tcl
+source $root/flow/lib/mirror.tcl
 
 load_stage 3_place.odb
 set reports $build/reports
@@ -108,7 +109,7 @@ repair_timing -hold -hold_margin $hold_margin
 # ============================================================================
 
 detailed_placement
-optimize_mirroring
+puts "mirrored [mirror_cells] cells"
 check_placement -verbose
 global_connect
 

@@ -23,15 +23,14 @@ proc to_dbu {microns} {
 # Outline
 # ============================================================================
 
-# Cell and macro area of the netlist decides the size
+# Cell and macro area of the netlist against the held core
 set netlist_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set netlist_area [expr {$netlist_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-size_outline $netlist_area
-puts [format "netlist area %.1f um2 at %.0f%% gives %.3f x %.3f um" \
-    $netlist_area [expr {100 * $start_utilization}] $die_width $die_height]
+puts [format "netlist area %.1f um2 in a core of %.1f um2: starting utilization %.1f%%" \
+    $netlist_area [core_area] [expr {100.0 * $netlist_area / [core_area]}]]
 
 # The die is the L itself, so the notch has no rows, no grid and no
 # routing by construction.

@@ -5,6 +5,7 @@
 source $::env(ROOT)/flow/lib/open.tcl
 source $root/flow/lib/report.tcl
 source $root/flow/lib/outline.tcl
+source $root/flow/lib/spares.tcl
 
 load_stage 2_floorplan.odb
 set reports $build/reports
@@ -69,6 +70,21 @@ if {$have_scan} {
 # Port buffers come after stitching, so that the scan ports get theirs too.
 # The flow SDC holds no port by case analysis, so every data port is taken.
 buffer_ports -inputs -outputs
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# Created after stitching, so that no spare flop joins a chain, and
+# legalized with the rest at the next stage
+set spare_groups [spare_plan]
+set spare_count [spare_create $spare_groups]
+set handle [open $reports/3_1_spares.rpt w]
+foreach group $spare_groups {
+    puts $handle [format "%-10s %8.3f %8.3f" {*}$group]
+}
+close $handle
+puts "spares: [llength $spare_groups] groups, $spare_count cells"
 global_connect
 
 # ============================================================================

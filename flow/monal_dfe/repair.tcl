@@ -5,6 +5,7 @@
 source $::env(ROOT)/flow/lib/open.tcl
 source $root/flow/lib/report.tcl
 source $root/flow/lib/outline.tcl
+source $root/flow/lib/mirror.tcl
 
 load_stage 3_1_global.odb
 set reports $build/reports
@@ -25,7 +26,7 @@ repair_timing -setup -setup_margin $setup_margin
 # ============================================================================
 
 detailed_placement
-optimize_mirroring
+puts "mirrored [mirror_cells] cells"
 check_placement -verbose
 global_connect
 
