@@ -12,9 +12,14 @@ module dfe_reset_sync (
   reg [1:0] sync_stage;
   reg [1:0] reset_pipe;
 
+  // In simulation the synchronizer sees reset_n 0.4 ns late, so a release
+  // that close to an edge is taken one cycle later. Synthesis ignores the
+  // net delay.
+  wire #0.4 reset_n_seen = reset_n;
+
   // Asynchronous assertion, synchronous release
-  always @(posedge clk or negedge reset_n) begin
-    if (!reset_n)
+  always @(posedge clk or negedge reset_n_seen) begin
+    if (!reset_n_seen)
       sync_stage <= 2'b00;
     else
       sync_stage <= {sync_stage[0], 1'b1};

@@ -73,6 +73,10 @@
   int     swap_near_new;
   int     swap_settled [SWAP_RECORDS];
 
+  // Samples on edge 4 that showed the old and the new setting
+  int     swap_edge4_old;
+  int     swap_edge4_new;
+
   // Bus checks between strobes and on the strobe cadence
   bit          steady_check_on;
   bit          steady_known;
@@ -107,6 +111,8 @@
     swap_retired_change = 1'b0;
     swap_near_old = 0;
     swap_near_new = 0;
+    swap_edge4_old = 0;
+    swap_edge4_new = 0;
     for (int n = 0; n < SWAP_RECORDS; n++)
       swap_settled[n] = 0;
     for (int n = 0; n < EDGE_RING; n++)
@@ -310,6 +316,19 @@
     return (take & TAKE_SWAPPED) != 0 && seen_i == want_q && seen_q == want_i;
   endfunction
 
+  // A sample whose parts are equal shows neither setting
+  function automatic void swap_count_edge4(int take, logic [15:0] want_i, logic [15:0] want_q,
+                                           logic [15:0] seen_i, logic [15:0] seen_q);
+    bit swapped;
+    if (take != (TAKE_STRAIGHT | TAKE_SWAPPED) || want_i == want_q)
+      return;
+    swapped = seen_i != want_i || seen_q != want_q;
+    if (swapped == swap_setting)
+      swap_edge4_old = swap_edge4_old + 1;
+    else
+      swap_edge4_new = swap_edge4_new + 1;
+  endfunction
+
   function automatic string take_name(int take);
     if (take == TAKE_SWAPPED)
       return "swapped";
@@ -405,6 +424,7 @@
           check_index = check_index + 1;
         end
         else begin
+          swap_count_edge4(take, want_i, want_q, seen_i, seen_q);
           check_index = check_index + 1;
           exact_count = exact_count + 1;
         end

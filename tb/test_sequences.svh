@@ -1043,6 +1043,37 @@
     end
   endtask
 
+  // Each write is placed so that the strobe after next, 28 clk_dsp cycles
+  // on at decimation 4, is loaded on edge 3, 4, 5 and 4 of the window in
+  // turn. With nothing crossing, the OKAY cycle starts four hclk edges after
+  // the one that precedes the address phase. Strobes with no hclk edge in
+  // place are skipped.
+  task automatic swap_toggles_aimed(int count);
+    for (int n = 0; n < count; n++) begin
+      logic [31:0] value;
+      int          window_edge;
+      real         earliest;
+      bit          placed;
+      value = ctrl_swap_word(1'b0, ctrl_shadow[2:1], !ctrl_shadow[3]);
+      window_edge = n % 2 ? 4 : 3 + n % 4;
+      placed = 1'b0;
+      while (!placed) begin
+        wait_strobe();
+        earliest = $realtime + (27 - window_edge) * dsp_period;
+        @(posedge hclk);
+        while ($realtime + 4.0 * ahb_period <= earliest)
+          @(posedge hclk);
+        placed = $realtime + 4.0 * ahb_period < earliest + dsp_period;
+      end
+      #(AHB_SKEW);
+      xfer_clear();
+      xfer_add(ADDR_CTRL, 1'b1, value, RESP_OKAY);
+      xfer_add(ADDR_CTRL, 1'b0, value, RESP_OKAY);
+      run_and_apply();
+      wait_exact(2);
+    end
+  endtask
+
   task automatic test_iq_swap();
     int between;
 
@@ -1058,12 +1089,15 @@
     output_watch(4);
     wait_exact(12);
 
-    // IQ_SWAP alone, in mid-stream at decimation 4
+    // IQ_SWAP alone, in mid-stream at decimation 4, then aimed at the window
     swap_toggles(24);
+    swap_toggles_aimed(24);
     $display("IQ_SWAP toggles: %0d samples on edges 2 and 3, %0d on edges 5 and 6, longest strobe gap %0d",
              swap_near_old, swap_near_new, cadence_longest);
-    if (swap_near_old == 0 || swap_near_new == 0)
-      fail("the toggles left edges 2 and 3 or edges 5 and 6 of the window without a sample");
+    $display("IQ_SWAP edge 4: %0d samples with the old setting, %0d with the new", swap_edge4_old,
+             swap_edge4_new);
+    if (swap_near_old == 0 || swap_near_new == 0 || swap_edge4_old + swap_edge4_new == 0)
+      fail("the toggles left edges 2 and 3, edge 4 or edges 5 and 6 of the window without a sample");
 
     // A DECIM change while running is refused, IQ_SWAP with it
     xfer_clear();

@@ -305,8 +305,9 @@ flip-flops on the same clock. Every synchronous reset in the domain is driven
 from the second of those, so that a reset never asserts between two clock
 edges. Without them the asynchronous assertion could reach a write enable and
 an address register on different sides of one edge and corrupt a coefficient.
-The domain's reset therefore asserts on the second edge after the port falls
-and releases 4 to 5 edges after it rises. Apart from the reset synchronizers
+The domain's reset therefore asserts on the second or third edge after the port
+falls (the third when the clear lands too close to an edge for the first
+plain stage to see it) and releases 4 to 5 edges after it rises. Apart from the reset synchronizers
 every register takes its reset synchronously, because ASAP7 has no scan
 flip-flop with an asynchronous reset. Datapath registers have no reset. In
 test_mode the synchronizer is bypassed and the port drives the domain's reset
@@ -450,3 +451,15 @@ reset, synchronized to hclk, covers the release, so hclk never sees the domain
 out of reset before it is. Every access to a fast-domain register waits three
 cycles, so that a reset that began before its address phase has reached the
 synchronized view before the transfer can end.
+
+The timing windows above allow for a synchronizer stage that resolves one edge
+late. In RTL simulation the first stage of every ``dfe_sync`` sees its input
+through a net delay of 0.4 ns, and ``dfe_reset_sync`` sees its port reset the
+same way, so a change that arrives less than 0.4 ns before an edge is taken on
+the next one. Which transfers are late depends on the clock phases, which the
+testbench derives from its ``+seed`` plusarg, and a run is therefore
+repeatable. Synthesis ignores net delays, and the netlist is identical with
+and without them. In gate-level simulation every crossing takes the early end
+of its window. The testbench run ``test=iq_swap`` places 24 CTRL writes so that
+a sample is loaded on edge 3, 4 or 5 of the IQ_SWAP window, and it prints how
+many of the samples on edge 4 showed the old setting and how many the new one.
