@@ -27,7 +27,11 @@ RTL       := $(wildcard rtl/*.v)
 FLOW_LIB  := flow/lib/platform.tcl flow/lib/open.tcl flow/lib/outline.tcl flow/lib/report.tcl
 CONFIG    := flow/monal_dfe/config.tcl
 
-.PHONY: synth floorplan global place ci-flow clean
+.PHONY: all synth floorplan global place ci-flow clean
+
+# The hand-off: GDS, LEF, Liberty and SDC by mode, netlist, SPEF and the
+# spare list
+all: views spares
 
 # ============================================================================
 # Stages
@@ -94,7 +98,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb flow/monal_dfe/global_route.tcl $(CONFI
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb flow/monal_dfe/route.tcl $(CONFIG)
 	$(RUN) $(BUILD)/logs/5_2_route.log $(OPENROAD) flow/monal_dfe/route.tcl
 
-final: $(BUILD)/6_final.odb $(BUILD)/reports/6_final.png
+final: $(BUILD)/6_final.odb $(BUILD)/reports/6_final.png $(BUILD)/reports/6_final_spares.png
 
 $(BUILD)/6_final.odb: $(BUILD)/6_eco.odb flow/monal_dfe/final.tcl
 	$(RUN) $(BUILD)/logs/6_final.log $(OPENROAD) flow/monal_dfe/final.tcl
@@ -102,6 +106,11 @@ $(BUILD)/6_final.odb: $(BUILD)/6_eco.odb flow/monal_dfe/final.tcl
 $(BUILD)/reports/6_final.png: $(BUILD)/6_final.odb flow/lib/picture.tcl
 	PICTURE_ODB=6_final.odb PICTURE_PNG=6_final.png PICTURE_NETS=1 QT_QPA_PLATFORM=offscreen \
 	    $(RUN) $(BUILD)/logs/6_picture.log $(OPENROAD) flow/lib/picture.tcl
+
+# The GUI draws the highlights, offscreen
+$(BUILD)/reports/6_final_spares.png: $(BUILD)/6_final.odb flow/lib/spare_picture.tcl
+	PICTURE_ODB=6_final.odb PICTURE_PNG=6_final_spares.png QT_QPA_PLATFORM=offscreen \
+	    $(RUN) $(BUILD)/logs/6_spare_picture.log openroad -no_init -no_splash -gui -exit flow/lib/spare_picture.tcl
 
 gds: $(BUILD)/6_final.gds
 
@@ -123,7 +132,7 @@ clock-report:
 SIGNOFF_OUT  := $(ROOT)/build/signoff_full
 SIGNOFF_ARGS ?=
 
-signoff: views eco $(BUILD)/reports/6_final.png $(BUILD)/reports/digests.txt
+signoff: all eco $(BUILD)/reports/6_final.png $(BUILD)/reports/6_final_spares.png $(BUILD)/reports/digests.txt
 	status=0; \
 	signoff run signoff/monal_dfe.toml -D build=$(patsubst $(ROOT)/%,%,$(BUILD)) -j $(THREADS) \
 	    --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) || status=1; \
@@ -147,9 +156,29 @@ VIEW_CORNERS := ss tt ff
 VIEW_LIBS    := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(BUILD)/views/monal_dfe_$(mode)_$(corner).lib))
 VIEW_SDCS    := $(foreach mode,$(VIEW_MODES),$(BUILD)/views/monal_dfe_$(mode).sdc)
 
-.PHONY: check-views
+.PHONY: check-views spares check-spares
 
 views: gds $(BUILD)/6_final.lef $(VIEW_LIBS) $(VIEW_SDCS)
+
+# Spare cell list for metal-only changes
+SPARE_LIST := $(BUILD)/views/monal_dfe_spares.txt
+
+spares: $(SPARE_LIST)
+
+$(SPARE_LIST): $(BUILD)/6_final.odb scripts/spare_list.tcl scripts/check_spares.tcl \
+        flow/lib/spares.tcl flow/lib/outline.tcl $(CONFIG)
+	ODB=$(BUILD)/6_final.odb OUT=$@ $(RUN) $(BUILD)/logs/6_spare_list.log $(OPENROAD) scripts/spare_list.tcl
+
+# Spare groups against their plan, and five broken copies that must fail
+SPARES_ODB ?= $(BUILD)/6_final.odb
+
+check-spares:
+	ODB=$(SPARES_ODB) SPARES_PLAN=$(BUILD)/reports/3_1_spares.rpt $(OPENROAD) scripts/check_spares.tcl
+	for mode in missing chain untied far used_open; do \
+	    if ODB=$(SPARES_ODB) SPARES_BROKEN=$$mode $(OPENROAD) scripts/check_spares.tcl > /dev/null; then \
+	        echo "SPARES_BROKEN=$$mode passes"; exit 1; \
+	    fi; \
+	done
 
 $(BUILD)/6_final.lef: $(BUILD)/6_final.odb flow/monal_dfe/abstract.tcl
 	$(RUN) $(BUILD)/logs/6_abstract.log $(OPENROAD) flow/monal_dfe/abstract.tcl
@@ -187,6 +216,8 @@ test:
 
 check-chains:
 	ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_chains.tcl
+	! ODB=$(BUILD)/3_place.odb CHAINS_BROKEN=offchain $(OPENROAD) scripts/check_chains.tcl
+	! ODB=$(BUILD)/3_place.odb CHAINS_BROKEN=spare $(OPENROAD) scripts/check_chains.tcl
 
 occ-sim:
 	scripts/occ_sim/run.sh
@@ -200,6 +231,8 @@ shift-sim:
 	scripts/shift_sim/run.py $(NETLIST)
 	! scripts/shift_sim/run.py --broken swap $(NETLIST)
 	! scripts/shift_sim/run.py --broken tie $(NETLIST)
+	! scripts/shift_sim/run.py --broken offchain $(NETLIST)
+	! scripts/shift_sim/run.py --broken spare $(NETLIST)
 
 xcheck:
 	scripts/xcheck/run.py

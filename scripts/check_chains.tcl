@@ -5,7 +5,9 @@
 # Run as openroad -no_init -no_splash -exit scripts/check_chains.tcl with ODB
 # naming a database, or NETLIST naming a flat netlist. Exits 1 on a failure.
 # CHAINS_BROKEN=tail checks the chain ends as if each chain ended at its
-# first flop, which must fail.
+# first flop, CHAINS_BROKEN=offchain takes a functional flop out of chain 2
+# and CHAINS_BROKEN=spare stitches a spare flop into chain 4, each on a copy
+# in memory, and each must fail.
 
 set chain_domains {
     0 clk_mod 1 clk_mod 2 clk_mod 3 clk_mod
@@ -16,6 +18,7 @@ set clock_ports   {clk_mod clk_dsp hclk}
 set enable_port   scan_en
 set unscanned     {*sync_stage* *reset_pipe*}
 set stop_cells    {DFF* SDF* DHL* DLL* fakeram*}
+set spare_flops   {spare_g*_ff*}
 set pass_cells    {BUF* INV* HB*}
 
 # ============================================================================
@@ -130,6 +133,67 @@ proc chain_loads {net} {
     return $found
 }
 
+# ============================================================================
+# Broken copies
+# ============================================================================
+
+set broken [expr {[info exists ::env(CHAINS_BROKEN)] ? $::env(CHAINS_BROKEN) : ""}]
+
+# First scan flop on a chain net
+proc next_flop {net} {
+    foreach load [chain_loads $net] {
+        if {[lindex $load 0] eq "flop"} {
+            return [lindex $load 1]
+        }
+    }
+    error "no scan flop after [$net getName]"
+}
+
+switch -- $broken {
+    "" - tail {
+    }
+    offchain {
+        # The flop ten places down chain 2 is bypassed, its SI left open
+        set flop [next_flop [[$block findBTerm "scan_in\[2\]"] getNet]]
+        for {set step 0} {$step < 10} {incr step} {
+            set flop [next_flop [[$flop findITerm QN] getNet]]
+        }
+        set after [next_flop [[$flop findITerm QN] getNet]]
+        set net [[$flop findITerm SI] getNet]
+        [$flop findITerm SI] disconnect
+        [$after findITerm SI] disconnect
+        [$after findITerm SI] connect $net
+        puts "broken: [$flop getName] taken out of chain 2"
+    }
+    spare {
+        # The first spare flop goes between chain 4's first two flops
+        set head [next_flop [[$block findBTerm "scan_in\[4\]"] getNet]]
+        set after [next_flop [[$head findITerm QN] getNet]]
+        set spare {}
+        foreach inst [$block getInsts] {
+            if {[matches [$inst getName] $spare_flops]} {
+                set spare $inst
+                break
+            }
+        }
+        if {$spare eq ""} {
+            error "no spare flop to stitch"
+        }
+        # The tie net is dont_touch, which refuses the disconnect
+        set spare_net [odb::dbNet_create $block spare_chain_net]
+        [[$spare findITerm SI] getNet] setDoNotTouch 0
+        [$spare findITerm SI] disconnect
+        [$spare findITerm SI] connect [[$head findITerm QN] getNet]
+        [$spare findITerm QN] connect $spare_net
+        [$after findITerm SI] disconnect
+        [$after findITerm SI] connect $spare_net
+        puts "broken: [$spare getName] stitched into chain 4 after [$head getName]"
+    }
+    default {
+        error "CHAINS_BROKEN=$broken is not a known mode"
+    }
+}
+
 set enable_sources {}
 set lengths [dict create]
 set chained [dict create]
@@ -177,6 +241,9 @@ dict for {chain expected} $chain_domains {
         dict set chained $name $chain
         dict lappend members $chain $inst
         incr length
+        if {[matches $name $spare_flops]} {
+            fail "chain $chain: $name is a spare flop"
+        }
 
         lassign [domain_of $inst] domain shiftable
         if {$domain ne $expected} {
@@ -219,7 +286,7 @@ dict for {chain expected} $chain_domains {
 # CHAINS_BROKEN=tail judges each chain as if it ended at its first flop, for
 # the run that must fail.
 set tail_slack 5.0
-set broken_tail [expr {[info exists ::env(CHAINS_BROKEN)] && $::env(CHAINS_BROKEN) eq "tail"}]
+set broken_tail [expr {$broken eq "tail"}]
 if {[info exists ::env(ODB)]} {
     set dbu [expr {double([$block getDbUnitsPerMicron])}]
     dict for {chain insts} $members {
@@ -252,13 +319,21 @@ if {[info exists ::env(ODB)]} {
 # Coverage
 # ============================================================================
 
+# Spare flops stay off the chains, and check_spares.tcl covers them.
+set spares 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && ![dict exists $chained $name]} {
+    if {![string match SDF* $master] || [dict exists $chained $name]} {
+        continue
+    }
+    if {[matches $name $spare_flops]} {
+        incr spares
+    } else {
         fail "$name is a scan flop in no chain"
     }
 }
+puts "spare flops off the chains: $spares"
 foreach port [lsort -unique $enable_sources] {
     if {$port ne $enable_port} {
         fail "an SE pin is driven from $port, not $enable_port"

@@ -45,7 +45,7 @@ check_fails() {
         | tee -a "$out/summary.txt"
 }
 
-for file in 6_final.odb 6_final.v; do
+for file in 4_cts.odb 6_final.odb 6_final.v reports/3_1_spares.rpt; do
     if [ ! -f "$build/$file" ]; then
         echo "missing $build/$file" | tee -a "$out/summary.txt"
         exit 1
@@ -60,6 +60,18 @@ check clocks                  env ODB=$build/6_final.odb $openroad scripts/clock
 check floorplan               env ODB=$build/6_final.odb $openroad scripts/check_floorplan.tcl
 check chains                  env ODB=$build/6_final.odb $openroad scripts/check_chains.tcl
 check_fails chains_broken_tail env ODB=$build/6_final.odb CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
+check_fails chains_offchain   env ODB=$build/6_final.odb CHAINS_BROKEN=offchain $openroad scripts/check_chains.tcl
+check_fails chains_spare      env ODB=$build/6_final.odb CHAINS_BROKEN=spare $openroad scripts/check_chains.tcl
+
+# Spare groups after the tree and at the end; SPARES_USED names the spares
+# that a change uses
+spares="SPARES_PLAN=$build/reports/3_1_spares.rpt SPARES_USED=${SPARES_USED:-}"
+check spares_cts              env ODB=$build/4_cts.odb $spares $openroad scripts/check_spares.tcl
+check spares                  env ODB=$build/6_final.odb $spares $openroad scripts/check_spares.tcl
+for mode in missing chain untied far used_open; do
+    check_fails spares_$mode  env ODB=$build/6_final.odb $spares SPARES_BROKEN=$mode \
+        $openroad scripts/check_spares.tcl
+done
 check fifo                    env BUILD=$build OUT=$out $openroad scripts/fifo_report.tcl
 check_fails fifo_broken       env BUILD=$build OUT=$out FIFO_BROKEN=1 $openroad scripts/fifo_report.tcl
 check ports_ss                env BUILD=$build OUT=$out CORNER=SS $openroad scripts/port_report.tcl
@@ -73,6 +85,8 @@ check_fails ports_broken      env BUILD=$build OUT=$out CORNER=SS PORTS_BROKEN=1
 check shift_sim               scripts/shift_sim/run.py --out "$out/shift_sim" "$build/6_final.v"
 check_fails shift_sim_swap    scripts/shift_sim/run.py --out "$out/shift_sim" --broken swap "$build/6_final.v"
 check_fails shift_sim_tie     scripts/shift_sim/run.py --out "$out/shift_sim" --broken tie "$build/6_final.v"
+check_fails shift_sim_offchain scripts/shift_sim/run.py --out "$out/shift_sim" --broken offchain "$build/6_final.v"
+check_fails shift_sim_spare   scripts/shift_sim/run.py --out "$out/shift_sim" --broken spare "$build/6_final.v"
 check xcheck                  scripts/xcheck/run.py --out "$out/xcheck"
 check_fails xcheck_broken     scripts/xcheck/run.py --out "$out/xcheck" --broken
 check xcheck_netlist          scripts/xcheck/run.py --out "$out/xcheck" "$build/6_final.v"

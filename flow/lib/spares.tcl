@@ -208,6 +208,16 @@ proc spare_row_at {x y} {
     error "no row at [spare_microns $x] [spare_microns $y] um"
 }
 
+# global_connect skips dont_touch cells, so each spare is joined to the
+# supply of its pin's name when it is created.
+proc spare_supply {block name} {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || ![$net isSpecial]} {
+        error "no supply net $name for the spare cells"
+    }
+    return $net
+}
+
 # Creates one group a plan entry at a time: the flops and the tie in the
 # point's row, the gates in the rows below and above it, each row centred
 # on the point. Cells are PLACED, for detailed placement to legalize.
@@ -239,6 +249,7 @@ proc spare_create {plan} {
                 foreach iterm [$inst getITerms] {
                     set mterm [$iterm getMTerm]
                     if {[$mterm getSigType] in {POWER GROUND}} {
+                        $iterm connect [spare_supply $block [$mterm getName]]
                         continue
                     }
                     if {$master eq [lindex $spare_tie 1] || [$mterm getIoType] eq "INPUT"} {

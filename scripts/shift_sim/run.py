@@ -27,6 +27,7 @@ TESTBENCH = os.path.join(ROOT, "scripts/shift_sim/shift_tb.v")
 CHAINS = 8
 MARGIN = 128
 PASS_CELLS = ("BUF", "HB", "INV", "CKINVDC")
+SPARE_FLOP = re.compile(r"^spare_g\d+_ff\d+$")
 INVERTING = ("INV", "CKINVDC")
 
 
@@ -129,6 +130,8 @@ def trace_chains(netlist):
             if target in owner:
                 fault = "%s is already in chain %d" % (target, owner[target])
                 break
+            if SPARE_FLOP.match(target) and fault is None:
+                fault = "spare flop %s is in the chain" % target
             owner[target] = chain
             flops.append(target)
             inversions += 1
@@ -137,7 +140,8 @@ def trace_chains(netlist):
                 fault = "%s drives nothing" % target
                 break
         chains.append({"flops": flops, "inversions": inversions, "fault": fault})
-    missing = [name for name in netlist.scan_flops() if name not in owner]
+    # Spare flops stay off the chains
+    missing = [name for name in netlist.scan_flops() if name not in owner and not SPARE_FLOP.match(name)]
     return chains, missing
 
 
@@ -145,33 +149,50 @@ def trace_chains(netlist):
 # Broken copies
 # ============================================================================
 
+# Span of a pin's connection in an instance, or an empty span at the start
+# of its pin list when the netlist leaves the pin out
 def pin_span(netlist, text, instance, pin):
     _, _, start, end = netlist.instances[instance]
     match = re.compile(r"\.%s\s*\(\s*(\\\S+\s|[^\s()]+)?\s*\)" % pin).search(text, start, end)
     if match is None:
-        fail("cannot find pin %s of %s" % (pin, instance))
-    return match
+        return start, start, None
+    return match.start(), match.end(), match.group(1)
 
 
-# swap: the middle flops of chains 0 and 4 exchange their SI nets.
-# tie:  the middle flop of chain 3 takes its SI from a constant.
+# swap:     the middle flops of chains 0 and 4 exchange their SI nets.
+# tie:      the middle flop of chain 3 takes its SI from a constant.
+# offchain: the middle flop of chain 2 is bypassed and its SI tied.
+# spare:    the first spare flop goes after the middle flop of chain 4.
 def break_netlist(netlist, chains, variant):
     middle = lambda chain: chains[chain]["flops"][len(chains[chain]["flops"]) // 2]
-    text = netlist.text
+    after = lambda chain: chains[chain]["flops"][len(chains[chain]["flops"]) // 2 + 1]
+    token = lambda instance, pin: pin_span(netlist, netlist.text, instance, pin)[2]
     if variant == "swap":
         first, second = middle(0), middle(4)
-        first_token = pin_span(netlist, text, first, "SI").group(1)
-        second_token = pin_span(netlist, text, second, "SI").group(1)
-        edits = [(first, second_token), (second, first_token)]
+        edits = [(first, "SI", token(second, "SI")), (second, "SI", token(first, "SI"))]
+    elif variant == "tie":
+        edits = [(middle(3), "SI", "1'b0")]
+    elif variant == "offchain":
+        edits = [(after(2), "SI", token(middle(2), "SI")), (middle(2), "SI", "1'b0")]
     else:
-        edits = [(middle(3), "1'b0")]
+        spares = sorted(name for name in netlist.scan_flops() if SPARE_FLOP.match(name))
+        if not spares:
+            fail("no spare flop to stitch")
+        edits = [(spares[0], "SI", token(middle(4), "QN")), (spares[0], "QN", "spare_chain_net"),
+                 (after(4), "SI", "spare_chain_net")]
 
     # Edit from the end of the file so that earlier spans stay valid
-    edits.sort(key=lambda edit: netlist.instances[edit[0]][2], reverse=True)
-    for instance, token in edits:
-        match = pin_span(netlist, text, instance, "SI")
-        text = text[:match.start()] + ".SI(%s)" % token + text[match.end():]
-        print("broken: %s SI <- %s" % (instance, token.strip()))
+    spans = []
+    for instance, pin, net in edits:
+        if net is None:
+            fail("%s has no %s net to take" % (instance, pin))
+        start, end, _ = pin_span(netlist, netlist.text, instance, pin)
+        connection = ".%s(%s)" % (pin, net)
+        spans.append((start, end, connection if end > start else connection + ", "))
+        print("broken: %s %s <- %s" % (instance, pin, net.strip()))
+    text = netlist.text
+    for start, end, connection in sorted(spans, reverse=True):
+        text = text[:start] + connection + text[end:]
     return text
 
 
@@ -265,7 +286,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=os.environ.get("NETLIST"))
     parser.add_argument("--out", default=os.environ.get("SHIFT_SIM_OUT", os.path.join(ROOT, "build/shift_sim")))
-    parser.add_argument("--broken", choices=["swap", "tie"])
+    parser.add_argument("--broken", choices=["swap", "tie", "offchain", "spare"])
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -310,6 +331,8 @@ def main():
             failures.append("chain %d: %s" % (chain, entry["fault"]))
     if missing:
         failures.append("%d scan flops are in no chain, first %s" % (len(missing), missing[0]))
+    spares = sum(1 for name in netlist.scan_flops() if SPARE_FLOP.match(name))
+    print("spare flops skipped: %d" % spares)
 
     # Shift
     longest = max(len(entry["flops"]) for entry in chains)
