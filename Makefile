@@ -207,7 +207,7 @@ check-views:
 # Continuous integration
 # ============================================================================
 
-.PHONY: test check-chains occ-sim shift-sim xcheck xcheck-netlist
+.PHONY: test check-chains occ-sim shift-sim xcheck xcheck-netlist formal
 
 # The README's test command: vectors, function checks, the flow to global
 # placement with its checks, the early sign-off and the OCC simulation.
@@ -240,6 +240,14 @@ xcheck:
 
 xcheck-netlist:
 	scripts/xcheck/run.py $(NETLIST)
+
+# The holding word's surviving control mutant against the built pair, and
+# three broken copies that must end in a counterexample (exit 1)
+formal:
+	tests/formal/holding_word/run.sh
+	tests/formal/holding_word/run.sh --broken resend; test $$? -eq 1
+	tests/formal/holding_word/run.sh --broken ratio; test $$? -eq 1
+	tests/formal/holding_word/run.sh --broken timing; test $$? -eq 1
 
 # ============================================================================
 # ECO: hold repair by mode on the routed database

@@ -35,6 +35,10 @@ function_job=$!
 THREADS=2 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
 hand_mutants_job=$!
 
+# The surviving control mutant proved unobservable, and broken copies refuted
+make --no-print-directory formal > build/ci_formal.log 2>&1 &
+formal_job=$!
+
 THREADS=8 scripts/ci_flow.sh > build/ci_flow.log 2>&1
 flow_status=$?
 cat build/ci_flow.log | tail -30
@@ -46,6 +50,9 @@ grep -q "^SIGNOFF PARTIAL" build/ci_function.log || status=1
 
 wait $hand_mutants_job || status=1
 cat build/ci_hand_mutants.log
+
+wait $formal_job || { status=1; tail -20 build/ci_formal.log; }
+grep -E "PASS|FAIL|proved|counterexample" build/ci_formal.log | tail -8
 
 # Constraints and taps on the placed database
 if [ $flow_status -eq 0 ]; then
