@@ -183,7 +183,8 @@ check-spares:
 $(BUILD)/6_final.lef: $(BUILD)/6_final.odb flow/monal_dfe/abstract.tcl
 	$(RUN) $(BUILD)/logs/6_abstract.log $(OPENROAD) flow/monal_dfe/abstract.tcl
 
-$(BUILD)/views/monal_dfe_%.lib: $(BUILD)/6_final.odb flow/monal_dfe/views.tcl $(wildcard constraints/*.sdc)
+$(BUILD)/views/monal_dfe_%.lib: $(BUILD)/6_final.odb flow/monal_dfe/views.tcl flow/monal_dfe/port_driver.tcl \
+        $(wildcard constraints/*.sdc)
 	VIEW_OUTPUT=lib VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
 	    $(RUN) $(BUILD)/logs/6_view_$*.log $(OPENROAD) flow/monal_dfe/views.tcl
 
@@ -199,9 +200,10 @@ check-views:
 	set -e; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
 	    MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/check_liberty.tcl; \
 	done; done
-	! MODE=func CORNER=ss BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
-	! MODE=shift CORNER=tt BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
-	! MODE=capture CORNER=ff BROKEN=1 OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=func CORNER=ss BROKEN=setup OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=shift CORNER=tt BROKEN=setup OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=capture CORNER=ff BROKEN=setup OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
+	! MODE=func CORNER=ss BROKEN=transition OUT=$(BUILD)/check_views $(OPENROAD) scripts/check_liberty.tcl
 
 # ============================================================================
 # Continuous integration

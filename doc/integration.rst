@@ -51,8 +51,9 @@ sign-off. The views are listed in the following table.
    * - Liberty abstract
      - ``views/monal_dfe_MODE_CORNER.lib``
      - one timing model for each mode (func, shift, capture) and corner (ss,
-       tt, ff), written with ideal input drivers so that the chip adds its
-       own
+       tt, ff), written at the port driver's input transition but without
+       its delay, and without OCV, so that the chip adds its own driver and
+       the margin given below
      - ``make views``
    * - Netlist
      - ``6_final.v``
@@ -296,6 +297,219 @@ run 12 with its SPEF, one corner loaded in each session, in the func mode for
 the table and in all three modes for hold. The sign-off run of run 12 also
 timed TT, which lay between the two.
 
+Margin for the block's arcs
+===========================
+
+The Liberty views hold the block's timing without OCV, because
+write_timing_model sets the derates aside while it builds the model. Each
+input is timed at the transition of the specified port driver
+(``BUFx4_ASAP7_75t_R``) but without the driver's delay, which the chip adds
+itself. The transition is the driver's output transition in the kit's tables
+at 6 fF (5 fF of wire and about 1 fF of block pin), with the same transition
+at its own input, as given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Rise (ps)
+     - Fall (ps)
+   * - SS
+     - 31.8
+     - 28.4
+   * - TT
+     - 20.3
+     - 18.4
+   * - FF
+     - 14.5
+     - 13.3
+
+``make check-views`` times the block in each view's session settings and
+compares every arc of the view with it: the setup and hold checks, the
+clock-to-output delays and output transitions at the 5 fF port load, and the
+clock tree arcs. Delays must agree within 2 ps and transitions within 4 ps.
+The output tables are compared at 5 fF only. The block has no path from an
+input to an output, so the views hold no combinational arc.
+
+The chip must add the block's OCV to these arcs. The check therefore times
+the block again at the sign-off derates (0.95 early and 1.05 late on cells
+and nets, 0.90 and 1.10 on the SRAMs), and for each mode and corner writes
+the largest amount by which the derated block is worse than the view to
+``reports/view_margin_MODE_CORNER.txt``, by interface and kind of arc. The
+interfaces are mod (``mod_*`` and clk_mod), out (``out_*`` and clk_dsp), AHB
+(``ahb_*``, ``hresetn`` and hclk), reset (``rst_mod_n`` and ``rst_dsp_n``)
+and test (the scan and test ports and scan_clk), each timed on the clock
+that the mode gives it. The kinds of arc are:
+
+- Setup and hold: the increase of the check at the port.
+- Output: the increase of the clock-to-output delay.
+- Output, early: how much earlier than the view's clock-to-output delay the
+  port can change. The view holds only the longest timing, so this also
+  contains the block's own spread between shortest and longest timing (20 ps
+  on ``out_valid`` at SS, 15 ps of it in the clock path), and the chip must
+  subtract it for hold at its receiving register.
+- Tree, early and late: the decrease of the shortest and the increase of the
+  longest clock insertion.
+
+Transitions are not derated. The block's own output transitions are slower
+than the view's by at most 2.2 ps (``scan_out[7]`` at SS), because the delay
+calculation on the routed port net gives a slower waveform than the driver's
+table at the same load.
+
+The figures in the following tables are a test of the check on release
+1.0.1's routed database as rebuilt in run 12, not on the hand-off database.
+A cell reads "none" where the interface has no such arc in that mode.
+
+The margin in the func mode is given in the following table, as SS / TT / FF
+in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Interface
+     - Setup
+     - Hold
+     - Output
+     - Output, early
+     - Tree, early
+     - Tree, late
+   * - mod
+     - 22.6 / 16.1 / 12.5
+     - 23.1 / 16.4 / 12.8
+     - none
+     - none
+     - 11.5 / 8.5 / 6.9
+     - 14.3 / 10.6 / 8.7
+   * - out
+     - none
+     - none
+     - 18.5 / 13.6 / 10.9
+     - 39.0 / 26.8 / 20.8
+     - 10.5 / 7.9 / 6.4
+     - 13.0 / 9.8 / 8.1
+   * - AHB
+     - 34.1 / 23.5 / 17.7
+     - 31.4 / 21.7 / 16.4
+     - 17.2 / 12.4 / 9.8
+     - 34.8 / 23.9 / 18.1
+     - 8.2 / 6.1 / 5.0
+     - 9.2 / 6.9 / 5.8
+   * - reset
+     - 15.4 / 11.5 / 9.5
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - test
+     - 21.8 / 15.3 / 11.9
+     - 22.6 / 15.9 / 12.3
+     - 23.1 / 16.9 / 13.5
+     - 41.5 / 28.9 / 22.7
+     - none
+     - none
+
+The margin in the shift mode, where every port but the fast clocks is timed on
+scan_clk, is given in the following table, as SS / TT / FF in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Interface
+     - Setup
+     - Hold
+     - Output
+     - Output, early
+     - Tree, early
+     - Tree, late
+   * - mod
+     - 24.9 / 17.9 / 14.1
+     - 25.4 / 18.3 / 14.4
+     - none
+     - none
+     - 14.0 / 10.3 / 8.5
+     - 14.3 / 10.6 / 8.7
+   * - out
+     - none
+     - none
+     - 20.6 / 15.3 / 12.4
+     - 41.7 / 29.1 / 22.6
+     - 12.7 / 9.4 / 7.8
+     - 13.0 / 9.7 / 8.0
+   * - AHB
+     - 36.3 / 25.3 / 19.3
+     - 33.7 / 23.6 / 18.1
+     - 19.4 / 14.2 / 11.4
+     - 37.7 / 26.3 / 20.1
+     - none
+     - none
+   * - reset
+     - 53.4 / 37.1 / 28.3
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - test
+     - 24.0 / 17.2 / 13.5
+     - 24.9 / 17.8 / 13.9
+     - 25.5 / 18.8 / 15.1
+     - 44.4 / 31.3 / 24.6
+     - 10.6 / 8.0 / 6.7
+     - 16.4 / 12.5 / 10.5
+
+The margin in the capture mode is given in the following table, as SS / TT /
+FF in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - Interface
+     - Setup
+     - Hold
+     - Output
+     - Output, early
+     - Tree, early
+     - Tree, late
+   * - mod
+     - 22.6 / 16.1 / 12.5
+     - 23.1 / 16.4 / 12.8
+     - none
+     - none
+     - 11.5 / 8.5 / 6.9
+     - 14.3 / 10.6 / 8.7
+   * - out
+     - none
+     - none
+     - 18.5 / 13.6 / 10.9
+     - 39.0 / 26.8 / 20.8
+     - 10.5 / 7.9 / 6.4
+     - 13.0 / 9.8 / 8.1
+   * - AHB
+     - 36.3 / 25.3 / 19.3
+     - 31.4 / 21.7 / 16.4
+     - 19.4 / 14.2 / 11.4
+     - 37.7 / 26.3 / 20.1
+     - none
+     - none
+   * - reset
+     - 51.1 / 35.3 / 26.7
+     - none
+     - none
+     - none
+     - none
+     - none
+   * - test
+     - 105.3 / 78.4 / 63.2
+     - 32.5 / 23.0 / 17.9
+     - 23.1 / 16.9 / 13.5
+     - 41.5 / 28.9 / 22.7
+     - 10.6 / 8.0 / 6.7
+     - 11.8 / 9.0 / 7.6
+
 Power
 =====
 
@@ -355,6 +569,30 @@ one capture domain. test_mode, scan_en and test_occ_sel control the two OCCs as
 described in the OCC note. The block holds no memory BIST, and the SRAMs are
 not on the chains. In functional operation test_mode, scan_en and test_occ_sel
 must be held at 0.
+
+Spare cells
+===========
+
+From release 2.0 the block carries 39 groups of spare cells for a later
+change in the metal layers alone, sized for about 20 gates and two flops
+anywhere in the block. Each group, ``spare_gNN``, holds two SDFHx1, four
+AO22x1, two NAND2x1, two NOR2x1, one AOI22x1, one OAI21x1, two INVx1 and two
+BUFx2, all RVT, in three rows around its planned point, and one TIELOx1 whose
+net ``spare_gNN_tie_net`` holds every input low, the flops' clock pins
+included. Outputs are open. Every register of the block lies within 20 um
+(Manhattan) of a group. ``make spares`` writes
+``views/monal_dfe_spares.txt``, which gives each group's point, its cells
+with their places and orientations, and the nearest ungated leaf net of
+clk_mod, clk_dsp and hclk with its distance.
+
+A metal-only change joins a spare flop's clock pin to the nearest ungated
+leaf of its register's domain. A gated leaf (the halfband bank clocks and
+the configuration receivers' clocks) serves only a register with the same
+enable, because it pulses once per load. Hold fixes use the spare buffers.
+The change lists each spare that it uses with the pins that it keeps tied,
+and ``scripts/check_spares.tcl`` (``SPARES_USED``) then holds only the other
+spares to the unused rules. Each used spare flop is an added sink of the
+clock tree in the change's sign-off configuration.
 
 Limits of the run 12 views
 ==========================

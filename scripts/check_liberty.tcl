@@ -3,9 +3,12 @@
 # ----------------------------------------------------------------------------
 
 # Usage: ROOT=. BUILD=build/monal_dfe MODE=func|shift|capture CORNER=ss|tt|ff
-#        [BROKEN=1 OUT=dir] openroad -exit scripts/check_liberty.tcl
-# BROKEN=1 checks a copy in OUT with the view's first setup arc moved by
-# 20 ps, and must fail.
+#        [BROKEN=setup|transition OUT=dir] openroad -exit scripts/check_liberty.tcl
+# BROKEN=setup checks a copy in OUT with the view's first setup arc moved by
+# 20 ps, and BROKEN=transition one with an entry of the first output
+# transition table moved by 20 ps. Both must fail.
+# The derated block's distance from the view is written to
+# BUILD/reports/view_margin_MODE_CORNER.txt.
 
 proc fail {message} {
     puts "LIBERTY CHECK FAIL: $message"
@@ -27,6 +30,16 @@ if {$mode ni {func shift capture}} {
 if {$corner ni {ss tt ff}} {
     fail "unknown CORNER $corner"
 }
+set broken ""
+if {[info exists ::env(BROKEN)]} {
+    set broken $::env(BROKEN)
+    if {$broken ni {setup transition}} {
+        fail "unknown BROKEN $broken"
+    }
+    if {![info exists ::env(OUT)]} {
+        fail "BROKEN needs OUT for the broken copy"
+    }
+}
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 source $root/flow/lib/platform.tcl
 source $root/flow/monal_dfe/config.tcl
@@ -38,14 +51,36 @@ source $root/flow/monal_dfe/config.tcl
 # uncertainty.
 set tolerance 2.0
 
+# The view's transition tables are the port driver's own table at a lumped
+# load, while the block's port transition is the delay calculator's waveform
+# on the routed net, which is slower by up to 2.2 ps at SS where the port
+# wire is longest (scan_out[7] of release 1.0.1). A transition reaches the
+# chip only through the next cell's delay, which moves by at most 0.42 ps
+# per ps in the kit's SS tables, so transitions are held to twice the delay
+# tolerance.
+set transition_tolerance 4.0
+
 # Output arcs are compared at common.sdc's port load (fF)
 set load 5.0
+
+# Input transition of the port driver, as views.tcl sets it
+source $root/flow/monal_dfe/port_driver.tcl
 
 set violations 0
 proc violation {message} {
     global violations
     puts "violation: $message"
     incr violations
+}
+
+proc finish {} {
+    global violations
+    if {$violations} {
+        puts "LIBERTY CHECK FAIL: $violations violations"
+        exit 1
+    }
+    puts "LIBERTY CHECK PASS"
+    exit 0
 }
 
 # ============================================================================
@@ -57,24 +92,53 @@ if {![file exists $liberty]} {
     fail "missing $liberty"
 }
 
-if {[info exists ::env(BROKEN)] && $::env(BROKEN) eq "1"} {
-    if {![info exists ::env(OUT)]} {
-        fail "BROKEN=1 needs OUT for the broken copy"
-    }
+# Broken copy
+if {$broken ne ""} {
     set handle [open $liberty r]
     set text [read $handle]
     close $handle
-    set pattern {timing_type : setup_\w+;\s*(?:rise|fall)_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)}
-    if {![regexp -indices $pattern $text arc number]} {
-        fail "no setup arc in $liberty"
+    if {$broken eq "setup"} {
+        set pattern {timing_type : setup_\w+;\s*(?:rise|fall)_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)}
+        if {![regexp -indices $pattern $text arc number]} {
+            fail "no setup arc in $liberty"
+        }
+        set what "the first setup arc"
+    } else {
+        # The entry at the first load point at or above the port load, which
+        # the comparison reads
+        set pattern {((?:rise|fall)_transition)\(\w+\) \{\s*index_1\("([^"]+)"\);\s*values\("([^"]+)"\)}
+        if {![regexp -indices $pattern $text arc table index values]} {
+            fail "no output transition table in $liberty"
+        }
+        set position 0
+        foreach point [split [string range $text {*}$index] ,] {
+            set point [string trim $point]
+            if {$point >= $load} {
+                break
+            }
+            incr position
+        }
+        set start [lindex $values 0]
+        for {set comma 0} {$comma < $position} {incr comma} {
+            set start [expr {[string first , $text $start] + 1}]
+        }
+        set end [expr {[string first , $text $start] - 1}]
+        if {$end < $start || $end > [lindex $values 1]} {
+            set end [lindex $values 1]
+        }
+        set number [list $start $end]
+        set what "the $point fF entry of the first [string range $text {*}$table] table"
     }
     set start [lindex $arc 0]
     regexp {pin\("([^"]+)"\)} [string range $text [string last {pin("} $text $start] end] -> pin
     regexp {related_pin : "([^"]+)"} [string range $text [string last related_pin $text $start] end] -> related
-    set value [string range $text {*}$number]
+    set value [string trim [string range $text {*}$number]]
+    if {![string is double -strict $value]} {
+        fail "unparsed entry $value in $liberty"
+    }
     set shifted [format %.5f [expr {$value + 20.0}]]
-    puts "moved the first setup arc of $pin to $related from $value ps to $shifted ps"
-    set liberty $::env(OUT)/[file rootname [file tail $liberty]]_broken.lib
+    puts "moved $what of $pin to $related from $value ps to $shifted ps"
+    set liberty $::env(OUT)/[file rootname [file tail $liberty]]_broken_$broken.lib
     file mkdir [file dirname $liberty]
     set handle [open $liberty w]
     puts -nonewline $handle [string replace $text {*}$number $shifted]
@@ -92,13 +156,27 @@ proc numbers {text} {
     return $values
 }
 
-# Every line of the view must be understood. Arcs are keyed by {pin
-# related_pin timing_type rise|fall}. A delay table's load is the whole net,
+# Linear reading of a load table, empty outside it
+proc at_load {index values net} {
+    if {[llength $index] != [llength $values]} {
+        return ""
+    }
+    foreach low [lrange $index 0 end-1] high [lrange $index 1 end] first [lrange $values 0 end-1] second [lrange $values 1 end] {
+        if {$net >= $low && $net <= $high} {
+            return [expr {$first + ($second - $first) * ($net - $low) / ($high - $low)}]
+        }
+    }
+    return ""
+}
+
+# Every line of the view must be understood. Arcs are keyed by {delay|slew
+# pin related_pin timing_type edge}. A delay table's load is the whole net,
 # and the view gives the block's own part of it as the output pin's
-# capacitance, so tables are read at the port load plus that part.
+# capacitance, so tables are read at the port load plus that part. A clock
+# tree arc has no related pin, and its edge is the clock edge at the port
+# followed by the one at the registers.
 proc read_view {path load} {
     set arcs {}
-    set tree {}
     set errors {}
     set stack {}
     set units {}
@@ -139,36 +217,51 @@ proc read_view {path load} {
                             continue
                         }
                         set edge [lindex [split $table _] 0]
-                        dict set arcs [list $pin $related $type $edge] [lindex $values 0]
+                        dict set arcs [list delay $pin $related $type $edge] [lindex $values 0]
                     }
                 }
-                rising_edge - falling_edge {
+                rising_edge - falling_edge - combinational {
                     if {$related eq "" || $own eq ""} {
                         lappend errors "line $number: $where has no related pin or pin capacitance"
+                        continue
                     }
-                    foreach table {cell_rise cell_fall} {
+                    set net [expr {$load + $own}]
+                    foreach {table kind edge} {
+                        cell_rise delay rise cell_fall delay fall
+                        rise_transition slew rise fall_transition slew fall
+                    } {
                         if {![dict exists $tables $table]} {
                             lappend errors "line $number: $where has no $table table"
                             continue
                         }
-                        lassign [dict get $tables $table] index values
-                        set net [expr {$load + $own}]
-                        set value ""
-                        foreach low [lrange $index 0 end-1] high [lrange $index 1 end] first [lrange $values 0 end-1] second [lrange $values 1 end] {
-                            if {$value eq "" && $net >= $low && $net <= $high} {
-                                set value [expr {$first + ($second - $first) * ($net - $low) / ($high - $low)}]
-                            }
-                        }
-                        if {[llength $index] != [llength $values] || $value eq ""} {
+                        set value [at_load {*}[dict get $tables $table] $net]
+                        if {$value eq ""} {
                             lappend errors "line $number: $where $table does not cover $net fF"
                             continue
                         }
-                        set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
-                        dict set arcs [list $pin $related $type $edge] $value
+                        dict set arcs [list $kind $pin $related $type $edge] $value
+                    }
+                    if {[dict size $tables] != 4} {
+                        lappend errors "line $number: $where has tables other than delay and transition"
                     }
                 }
                 min_clock_tree_path - max_clock_tree_path {
-                    lappend tree "$pin $type"
+                    if {$related ne "" || $sense ni {positive_unate negative_unate}} {
+                        lappend errors "line $number: $where has a related pin or no timing sense"
+                    }
+                    dict for {table content} $tables {
+                        lassign $content index values
+                        if {$table ni {cell_rise cell_fall} || [llength $index] || [llength $values] != 1} {
+                            lappend errors "line $number: $where has a $table table that is not one scalar"
+                            continue
+                        }
+                        set end [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+                        set start $end
+                        if {$sense eq "negative_unate"} {
+                            set start [expr {$end eq "rise" ? "fall" : "rise"}]
+                        }
+                        dict set arcs [list delay $pin "" $type "$start $end"] [lindex $values 0]
+                    }
                 }
                 default {
                     lappend errors "line $number: $where is an arc type that is not compared"
@@ -189,6 +282,7 @@ proc read_view {path load} {
                 timing {
                     set related ""
                     set type ""
+                    set sense ""
                     set tables {}
                 }
                 rise_constraint - fall_constraint - cell_rise - cell_fall - rise_transition - fall_transition {
@@ -216,10 +310,7 @@ proc read_view {path load} {
                 }
                 values {
                     set values [numbers $argument]
-                    if {$group in {rise_transition fall_transition}} {
-                        continue
-                    }
-                    if {![llength $values] || $group ni {rise_constraint fall_constraint cell_rise cell_fall}} {
+                    if {![llength $values] || $group ni {rise_constraint fall_constraint cell_rise cell_fall rise_transition fall_transition}} {
                         lappend errors "line $number: unparsed values in $group"
                         continue
                     }
@@ -244,7 +335,7 @@ proc read_view {path load} {
                     switch -- $name {
                         related_pin {set related $value}
                         timing_type {set type $value}
-                        timing_sense {}
+                        timing_sense {set sense $value}
                         default {lappend errors "line $number: unknown timing attribute $name"}
                     }
                 }
@@ -288,10 +379,10 @@ proc read_view {path load} {
     if {![dict size $arcs]} {
         lappend errors "no arc read"
     }
-    return [list $arcs $tree $errors]
+    return [list $arcs $errors]
 }
 
-lassign [read_view $liberty $load] arcs tree errors
+lassign [read_view $liberty $load] view errors
 foreach error $errors {
     violation "view $error"
 }
@@ -316,15 +407,19 @@ read_db $build/6_final.odb
 read_spef $build/6_final.spef
 
 # The view is written without port delays, driving cells and derates, so
-# the SDC's own are skipped here. The comparison load is set before any
-# timing runs, because a port load changed later stays out of the reduced
-# parasitics.
+# the SDC's own are skipped here. The derates are kept for the second pass.
+# The comparison load is set before any timing runs, because a port load
+# changed later stays out of the reduced parasitics.
 set_load $load [all_outputs]
 set ::clock_tree_built 1
-set skipped {set_input_delay set_output_delay set_driving_cell set_load}
+set derates {}
+set skipped {set_input_delay set_output_delay set_driving_cell set_load set_timing_derate}
 foreach command $skipped {
     rename $command held_$command
     proc $command {args} {}
+}
+proc set_timing_derate {args} {
+    lappend ::derates $args
 }
 source $root/constraints/common.sdc
 source $root/constraints/$mode.sdc
@@ -332,40 +427,39 @@ foreach command $skipped {
     rename $command {}
     rename held_$command $command
 }
-unset_timing_derate
+if {![llength [lsearch -all $derates *-early*]] || ![llength [lsearch -all $derates *-late*]]} {
+    fail "the SDC sets no early and late derates"
+}
+
+foreach edge {rise fall} {
+    set_input_transition -$edge [dict get $input_transition $corner $edge] [all_inputs]
+}
 
 proc ps {value} {
     return [sta::time_sta_ui $value]
 }
 
 # Clocks by source port, which the view names as related_pin
-set clock_of {}
+set port_of {}
 foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        dict lappend clock_of [get_full_name $source] [get_name $clock]
+    set sources [get_property $clock sources]
+    set name [get_name $clock]
+    if {[llength $sources] != 1 || ![llength [get_ports -quiet [get_full_name [lindex $sources 0]]]]} {
+        fail "clock $name does not come from exactly one port"
     }
+    dict set port_of $name [get_full_name [lindex $sources 0]]
 }
+set clock_ports [dict values $port_of]
 set data_inputs [lmap port [all_inputs] {
-    if {[dict exists $clock_of [get_full_name $port]]} continue
+    if {[get_full_name $port] in $clock_ports} continue
     set port
 }]
 
 # ============================================================================
-# Block arcs by clock
+# Block arcs
 # ============================================================================
 
-# The view takes, for each input edge and clock edge, the largest margin over
-# every register that the input reaches. Every endpoint is therefore searched
-# and the largest margin kept, because where one port meets both set_max_delay
-# and plain register checks the worst slack need not have the largest margin.
 set endpoints 1000000
-set found {}
-proc keep {key value} {
-    upvar found found
-    if {![dict exists $found $key] || $value > [dict get $found $key]} {
-        dict set found $key $value
-    }
-}
 
 # The capturing edge as Liberty names it
 proc clock_edge {edge} {
@@ -376,119 +470,289 @@ proc clock_edge {edge} {
     error "unknown clock edge [$edge transition]"
 }
 
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set clock_object [get_clocks $clock]
+proc keep {key value side} {
+    upvar found found
+    if {![dict exists $found $key] || [tcl::mathfunc::$side $value [dict get $found $key]] == $value} {
+        dict set found $key $value
+    }
+}
 
-    # Setup and hold of inputs
-    set_input_delay 0.0 -clock $clock $data_inputs
-    foreach port $data_inputs {
-        set name [get_full_name $port]
-        foreach edge {rise fall} {
-            # Each search frees the path ends of the one before
-            foreach end [find_timing_paths -${edge}_from $port -to $clock_object -path_delay max \
-                             -group_path_count $endpoints -endpoint_path_count 1] {
-                set type setup_[clock_edge [$end target_clk_edge]]
-                keep [list $name $clock $type $edge] \
-                    [ps [expr {[$end data_arrival_time] - [$end target_clk_delay] + [$end margin]}]]
-            }
-            foreach end [find_timing_paths -${edge}_from $port -to $clock_object -path_delay min \
-                             -group_path_count $endpoints -endpoint_path_count 1] {
-                set type hold_[clock_edge [$end target_clk_edge]]
-                keep [list $name $clock $type $edge] \
-                    [ps [expr {[$end target_clk_delay] - [$end data_arrival_time] + [$end margin]}]]
+# The block's arcs, keyed as the view's. The view takes, for each input edge
+# and clock edge, the largest margin over every register that the input
+# reaches. Every endpoint is therefore searched and the largest margin kept,
+# because where one port meets both set_max_delay and plain register checks
+# the worst slack need not have the largest margin. The shortest
+# clock-to-output paths are kept as early arcs, which the view lacks.
+proc block_arcs {} {
+    global port_of data_inputs endpoints
+    set found {}
+
+    foreach clock [lsort [dict keys $port_of]] {
+        set clock_object [get_clocks $clock]
+        set clock_port [dict get $port_of $clock]
+
+        # Setup and hold of inputs
+        set_input_delay 0.0 -clock $clock $data_inputs
+        foreach port $data_inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                # Each search frees the path ends of the one before
+                foreach end [find_timing_paths -${edge}_from $port -to $clock_object -path_delay min_max \
+                                 -group_path_count $endpoints -endpoint_path_count 1] {
+                    set arrival [$end data_arrival_time]
+                    set clock_delay [$end target_clk_delay]
+                    if {[$end min_max] eq "max"} {
+                        set type setup_[clock_edge [$end target_clk_edge]]
+                        set margin [expr {$arrival - $clock_delay + [$end margin]}]
+                    } else {
+                        set type hold_[clock_edge [$end target_clk_edge]]
+                        set margin [expr {$clock_delay - $arrival + [$end margin]}]
+                    }
+                    keep [list delay $name $clock_port $type $edge] [ps $margin] max
+                }
             }
         }
-    }
 
-    # The view holds no combinational arc, so no input may reach an output
-    foreach end [find_timing_paths -from $data_inputs -to [all_outputs] -unconstrained -path_delay max] {
-        violation "[get_full_name [[$end path] pin]] is reached from an input, and the view has no combinational arc"
-    }
+        # The last filtered search still refers to these port delays, and
+        # OpenSTA crashes if they are removed under it. An unfiltered search
+        # drops it first.
+        sta::worst_slack_cmd max
+        unset_input_delay -clock $clock $data_inputs
 
-    # The last filtered search still refers to these port delays, and
-    # OpenSTA crashes if they are removed under it. An unfiltered search
-    # drops it first.
-    sta::worst_slack_cmd max
-    unset_input_delay -clock $clock $data_inputs
-
-    # Clock to output
-    set_output_delay 0.0 -clock $clock [all_outputs]
-    foreach port [all_outputs] {
-        set name [get_full_name $port]
+        # Clock to output, the longest and shortest path to each port
+        set_output_delay 0.0 -clock $clock [all_outputs]
         foreach launch {rise fall} {
             set type [expr {$launch eq "rise" ? "rising_edge" : "falling_edge"}]
             set offset [ps [$clock_object time $launch]]
             foreach edge {rise fall} {
-                foreach end [find_timing_paths -${launch}_from $clock_object -${edge}_to $port -path_delay max] {
-                    keep [list $name $clock $type $edge] [expr {[ps [$end data_arrival_time]] - $offset}]
+                foreach end [find_timing_paths -${launch}_from $clock_object -${edge}_to [all_outputs] -path_delay min_max \
+                                 -group_path_count $endpoints -endpoint_path_count 1] {
+                    set name [get_full_name [[$end path] pin]]
+                    set delay [expr {[ps [$end data_arrival_time]] - $offset}]
+                    if {[$end min_max] eq "max"} {
+                        keep [list delay $name $clock_port $type $edge] $delay max
+                        keep [list slew $name $clock_port $type $edge] [get_property [get_ports $name] slew_max_$edge] max
+                    } else {
+                        keep [list early $name $clock_port $type $edge] $delay min
+                    }
+                }
+            }
+        }
+        sta::worst_slack_cmd max
+        unset_output_delay -clock $clock [all_outputs]
+    }
+
+    # Input to output, port by port only where some path exists
+    set_input_delay 0.0 $data_inputs
+    if {[llength [find_timing_paths -from $data_inputs -to [all_outputs] -unconstrained -path_delay max]]} {
+        foreach port $data_inputs {
+            set name [get_full_name $port]
+            foreach edge {rise fall} {
+                foreach end [find_timing_paths -from $port -${edge}_to [all_outputs] -unconstrained -path_delay max \
+                                 -group_path_count $endpoints -endpoint_path_count 1] {
+                    set output [get_full_name [[$end path] pin]]
+                    keep [list delay $output $name combinational $edge] [ps [$end data_arrival_time]] max
+                    keep [list slew $output $name combinational $edge] [get_property [get_ports $output] slew_max_$edge] max
                 }
             }
         }
     }
     sta::worst_slack_cmd max
-    unset_output_delay -clock $clock [all_outputs]
+    unset_input_delay $data_inputs
+
+    # Clock tree, from the latency report: the shortest and longest network
+    # latency to any register of each clock
+    sta::redirect_string_begin
+    report_clock_latency -include_internal_latency -digits 5
+    set report [sta::redirect_string_end]
+    set clock ""
+    set types {}
+    foreach line [split $report \n] {
+        if {[regexp {^Clock (\S+)$} $line -> clock]} {
+            continue
+        }
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> start end]} {
+            set types {min_clock_tree_path max_clock_tree_path}
+            continue
+        }
+        if {[regexp {^\s*(-?[0-9.]+)\s+network latency} $line -> value]} {
+            if {![llength $types] || ![dict exists $port_of $clock]} {
+                fail "unparsed clock latency line: $line"
+            }
+            dict set found [list delay [dict get $port_of $clock] "" [lindex $types 0] "$start $end"] $value
+            set types [lrange $types 1 end]
+        }
+    }
+    return $found
 }
+
+set underated [block_arcs]
 
 # ============================================================================
 # Comparison
 # ============================================================================
 
-# Every arc of the view needs a path in the block
-set groups {}
-dict for {key value} $arcs {
-    lassign $key pin related type edge
-    if {![dict exists $clock_of $related] || [llength [dict get $clock_of $related]] != 1} {
-        violation "$pin $type $edge is related to $related, which is not the port of exactly one clock"
-        continue
+proc arc_kind {kind type} {
+    switch -glob -- $kind/$type {
+        slew/* {return transition}
+        early/* {return output_early}
+        */setup_* {return setup}
+        */hold_* {return hold}
+        */rising_edge - */falling_edge {return output}
+        */combinational {return combinational}
+        */min_clock_tree_path {return tree_early}
+        */max_clock_tree_path {return tree_late}
     }
-    set clock [dict get $clock_of $related]
-    dict set groups $clock {}
-    if {![dict exists $found [list $pin $clock $type $edge]]} {
-        violation "$pin $type $edge to $clock is in the view but has no path in the block"
+    error "unknown arc $kind $type"
+}
+
+proc arc_name {key} {
+    lassign $key kind pin related type edge
+    set name "$pin $type $edge"
+    if {$related ne ""} {
+        append name " to $related"
+    }
+    if {$kind eq "slew"} {
+        append name " transition"
+    }
+    return $name
+}
+
+# Every arc of the view needs a path in the block
+dict for {key value} $view {
+    if {![dict exists $underated $key]} {
+        violation "[arc_name $key] is in the view but has no path in the block"
     }
 }
 
-puts [format "%-8s %-7s %-6s %5s %9s  %s" clock mode corner arcs "worst ps" where]
+# Underated block against the view, with the tolerance
+set kinds {setup hold output output_early transition tree_early tree_late combinational}
 set count {}
 set worst {}
-dict for {key block} $found {
-    lassign $key pin clock type edge
-    dict set groups $clock {}
-    set related [lindex [get_property [get_clocks $clock] sources] 0]
-    set view_key [list $pin [get_full_name $related] $type $edge]
-    if {![dict exists $arcs $view_key]} {
-        violation "$pin $type $edge to $clock has a path in the block but no arc in the view"
+dict for {key block} $underated {
+    lassign $key kind pin related type edge
+    if {$kind eq "early"} {
         continue
     }
-    set difference [expr {abs([dict get $arcs $view_key] - $block)}]
-    dict incr count $clock
-    if {![dict exists $worst $clock] || $difference > [lindex [dict get $worst $clock] 0]} {
-        dict set worst $clock [list $difference \
-            [format "%s %s %s (view %.2f, block %.2f)" $pin $type $edge [dict get $arcs $view_key] $block]]
+    if {![dict exists $view $key]} {
+        violation "[arc_name $key] has a path in the block but no arc in the view"
+        continue
     }
-    if {$difference > $tolerance} {
-        violation [format "%s %s %s to %s: view %.2f ps, block %.2f ps" \
-                       $pin $type $edge $clock [dict get $arcs $view_key] $block]
+    set arc [arc_kind $kind $type]
+    set value [dict get $view $key]
+    set difference [expr {abs($value - $block)}]
+    dict incr count $arc
+    if {![dict exists $worst $arc] || $difference > [lindex [dict get $worst $arc] 0]} {
+        dict set worst $arc [list $difference [format "%s (view %.2f, block %.2f)" [arc_name $key] $value $block]]
+    }
+    if {$difference > ($kind eq "slew" ? $transition_tolerance : $tolerance)} {
+        violation [format "%s: view %.2f ps, block %.2f ps" [arc_name $key] $value $block]
     }
 }
 
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    if {![dict exists $groups $clock]} {
-        puts [format "%-8s %-7s %-6s %5d %9s  %s" $clock $mode $corner 0 - "no arc in the view and no path in the block"]
+puts [format "%-14s %-7s %-6s %5s %9s  %s" arc mode corner arcs "worst ps" where]
+foreach arc $kinds {
+    if {![dict exists $count $arc]} {
         continue
     }
-    if {![dict exists $count $clock]} {
-        violation "no arc compared for clock $clock"
-        puts [format "%-8s %-7s %-6s %5d %9s" $clock $mode $corner 0 -]
-        continue
-    }
-    lassign [dict get $worst $clock] difference where
-    puts [format "%-8s %-7s %-6s %5d %9.2f  %s" $clock $mode $corner [dict get $count $clock] $difference $where]
+    lassign [dict get $worst $arc] difference where
+    puts [format "%-14s %-7s %-6s %5d %9.2f  %s" $arc $mode $corner [dict get $count $arc] $difference $where]
 }
-puts "not compared: [llength $tree] clock tree arcs ([join $tree {, }]) and the output transition tables"
+foreach clock [lsort [dict keys $port_of]] {
+    set port [dict get $port_of $clock]
+    if {![llength [lsearch -all -index 2 [dict keys $view] $port]] && ![llength [lsearch -all -index 1 [dict keys $view] $port]]} {
+        puts "$clock: no arc in the view"
+    }
+}
 
-if {$violations} {
-    puts "LIBERTY CHECK FAIL: $violations violations"
-    exit 1
+# A broken copy needs no margin
+if {$broken ne ""} {
+    finish
 }
-puts "LIBERTY CHECK PASS"
+
+# ============================================================================
+# Margin of the derated block
+# ============================================================================
+
+proc interface {port} {
+    switch -glob -- $port {
+        mod_* - clk_mod {return mod}
+        out_* - clk_dsp {return out}
+        ahb_* - hclk - hresetn {return ahb}
+        rst_* {return reset}
+        scan_* - test_* {return test}
+    }
+    return ""
+}
+
+# Second pass at the derates that sign-off reads from the SDC
+foreach derate $derates {
+    set_timing_derate {*}$derate
+}
+set derated [block_arcs]
+
+# Positive where the derated block is worse than the view: a larger check
+# or later output, or an earlier output or clock for the early arcs.
+set margins {}
+dict for {key block} $derated {
+    lassign $key kind pin related type edge
+    set view_key [lreplace $key 0 0 [expr {$kind eq "early" ? "delay" : $kind}]]
+    if {![dict exists $view $view_key]} {
+        continue
+    }
+    set arc [arc_kind $kind $type]
+    set group [interface $pin]
+    if {$group eq ""} {
+        violation "$pin belongs to no interface"
+        continue
+    }
+    set margin [expr {$block - [dict get $view $view_key]}]
+    if {$arc in {output_early tree_early}} {
+        set margin [expr {-$margin}]
+    }
+    if {![dict exists $margins $group $arc] || $margin > [dict get $margins $group $arc]} {
+        dict set margins $group $arc $margin
+    }
+}
+
+# The derates as read, with lib cells by name
+set applied {}
+foreach derate $derates {
+    set words {}
+    foreach word $derate {
+        if {![string match -* $word] && ![string is double -strict $word]} {
+            set word [join [lmap object $word {get_name $object}]]
+        }
+        lappend words $word
+    }
+    lappend applied "set_timing_derate $words"
+}
+
+set lines [list \
+    "Derated block minus view, worst arc (ps), $mode $corner" \
+    "positive where the block is later, or earlier on the early arcs" \
+    {*}$applied \
+    [format "%-10s%s" interface [join [lmap arc $kinds {format %14s $arc}] ""]]]
+foreach group {mod out ahb reset test} {
+    if {![dict exists $margins $group]} {
+        continue
+    }
+    set row [format %-10s $group]
+    foreach arc $kinds {
+        if {[dict exists $margins $group $arc]} {
+            append row [format %+14.2f [dict get $margins $group $arc]]
+        } else {
+            append row [format %14s -]
+        }
+    }
+    lappend lines $row
+}
+file mkdir $build/reports
+set report_file $build/reports/view_margin_${mode}_$corner.txt
+set handle [open $report_file w]
+puts $handle [join $lines \n]
+close $handle
+puts [join $lines \n]
+puts "margin written to $report_file"
+
+finish

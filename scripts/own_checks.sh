@@ -102,8 +102,8 @@ views="$build/6_final.lef $build/6_final.def"
 check lef                     scripts/check_lef.py --out "$out/views" $views
 check_fails lef_broken        scripts/check_lef.py --out "$out/views" --broken $views
 
-# Every Liberty view, and three broken copies, four sessions at a time. Each
-# session takes 5 to 7 minutes, so they run in the background and their
+# Every Liberty view, and four broken copies, four sessions at a time. Each
+# session takes 6 to 10 minutes, so they run in the background and their
 # verdicts are collected in order.
 liberty_runs=()
 for mode in func shift capture; do
@@ -111,9 +111,10 @@ for mode in func shift capture; do
         liberty_runs+=("liberty_${mode}_${corner} pass MODE=$mode CORNER=$corner")
     done
 done
-liberty_runs+=("liberty_broken_func_ss fail MODE=func CORNER=ss BROKEN=1"
-               "liberty_broken_shift_tt fail MODE=shift CORNER=tt BROKEN=1"
-               "liberty_broken_capture_ff fail MODE=capture CORNER=ff BROKEN=1")
+liberty_runs+=("liberty_broken_func_ss fail MODE=func CORNER=ss BROKEN=setup"
+               "liberty_broken_shift_tt fail MODE=shift CORNER=tt BROKEN=setup"
+               "liberty_broken_capture_ff fail MODE=capture CORNER=ff BROKEN=setup"
+               "liberty_broken_transition fail MODE=func CORNER=ss BROKEN=transition")
 index=0
 for run in "${liberty_runs[@]}"; do
     read -r name expected settings <<< "$run"

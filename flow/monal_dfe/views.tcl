@@ -30,8 +30,8 @@ read_spef $build/6_final.spef
 
 set ::clock_tree_built 1
 
-# The model is written with ideal drivers and without port loads, so that
-# the next level adds its own. OpenSTA keeps a driving cell after set_drive 0,
+# The model is written without driving cells and port loads, so that the
+# next level adds its own. OpenSTA keeps a driving cell after set_drive 0,
 # and a port load stays in the reduced parasitics once any timing has run,
 # which adds it twice to every output table. Both commands of common.sdc are
 # therefore skipped while the model's constraints are read. The SDC is
@@ -53,6 +53,14 @@ source $root/constraints/$mode.sdc
 foreach command $skipped {
     rename $command {}
     rename held_$command $command
+}
+
+# Each input takes the port driver's transition without its delay
+if {$output eq "lib"} {
+    source $root/flow/monal_dfe/port_driver.tcl
+    foreach edge {rise fall} {
+        set_input_transition -$edge [dict get $input_transition $corner $edge] [all_inputs]
+    }
 }
 
 set views $build/views
