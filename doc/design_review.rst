@@ -335,8 +335,10 @@ covers each. Run 12 is the ECO.
      - The first swapped sample is the first loaded after the applying
        edge. The interface chapter gives the edges on which a sample has the
        old setting, either, or the new one.
-     - Bench run test=iq_swap toggles IQ_SWAP 24 times in mid-stream at
-       decimation 4 and judges every sample against that window.
+     - Bench run test=iq_swap toggles IQ_SWAP 48 times in mid-stream at
+       decimation 4, 24 of them placed on edges 3 to 5 of the window, and
+       judges every sample against that window. In RTL simulation edge 4
+       shows both settings (release 2.0).
    * - 26
      - The holding word bit is an hclk flip-flop. Stitched into a clk_dsp
        chain, as the plan had it, that chain would hold two capture domains.
@@ -355,3 +357,87 @@ covers each. Run 12 is the ECO.
        round before the final stage extracts and streams.
      - Sign-off routing, lvs and parasitics checks on the ECO, run 12. The
        rebuilt check has nothing to judge, since no view is committed.
+
+6 Review of release 2.0
+=======================
+
+The plan for release 2.0, which writes IQ_SWAP into the RTL, holds release
+1.x's outline and places spare cells for a later metal-only change, was
+reviewed before the change was made. The findings are listed in the
+following table with the test or run that covers each. Run 13 is the first
+full build of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - Spare SDFHx1 flops with their clock pins on a tie net reach the scan
+       stitcher, which finds no clock domain for them and stops before
+       global placement is saved. Past that, the chain check and the shift
+       simulation fail on about 70 scan flops in no chain, and the flow's
+       timing check reports their clock pins as unclocked.
+     - high
+     - The groups are created after stitching. The chain check, the shift
+       simulation and the flow's unclocked check skip the spare_* names and
+       accept only the spare flops' tied clock pins. The spare check covers
+       the spare flops instead.
+     - The flow in CI on the 2.0 RTL with spares. Chain check and shift
+       simulation on run 13's final database, with broken copies (a spare
+       stitched into chain 4, a functional scan flop left off its chain)
+       that must fail.
+   * - 29
+     - dont_touch on every spare reaches the clock tree stage with
+       dont_touch flops, and a dont_touch flop stops the tree builder.
+     - high
+     - dont_touch is set on the combinational spares, the ties and the tie
+       nets only. The spare flops stay free, and the spare check confirms
+       their master, place and ties.
+     - Run 13 through the tree and the rest of the flow. Spare check on its
+       tree and final databases.
+   * - 30
+     - Liberty views cannot carry OCV, since write_timing_model sets the
+       derates aside, so a view check at sign-off's derates would differ by
+       about 5% of every path. A BUFx4 driving cell kept for its transition
+       adds up to 18 ps of driver delay that the chip adds again.
+     - medium
+     - The views stay underated. Inputs take the BUFx4 transition as an
+       input transition. The view check adds clock-to-output arcs and output
+       transition tables, and reports how far the block's derated timing
+       lies from each view, which the integration notes give as the chip's
+       margin.
+     - View check on all nine views of run 13, with the three earlier broken
+       copies and one that moves an output transition entry, each failing.
+   * - 31
+     - The nearest leaf net of a domain can be a gated leaf (halfband bank
+       clocks, configuration receiver clocks), which pulses once per load, so
+       a spare flop joined to it clocks only on that strobe.
+     - medium
+     - A spare flop joins the nearest ungated leaf of its register's domain,
+       and a gated leaf only for a register with the same enable. The spare
+       check and the spare list give each group's nearest ungated leaf of
+       clk_mod, clk_dsp and hclk.
+     - Spare check on run 13. In the metal-only change, sign-off equiv and
+       rtl and the testbench.
+   * - 32
+     - A spare check that holds every spare to tied inputs and an open output
+       fails by construction on any database whose change uses a spare.
+     - low
+     - A change lists the spares that it uses and the pins that each keeps
+       tied, and the check holds only the rest to the unused rules.
+     - Spare check with a used-spare list, and a broken copy whose used spare
+       leaves its output open.
+   * - 33
+     - The floorplan derived the outline from the synthesized area. IQ_SWAP's
+       cells grow it to about the 17,100 um2 die-area goal and move the pins
+       and SRAMs against the chip's floorplan.
+     - low
+     - The outline, rows, grid, SRAM places and pin places of release 1.x are
+       held as they are, and the starting utilization is reported.
+     - Sign-off placement figures and the die-area goal on run 13. The LEF
+       compared with release 1.1's.
