@@ -52,7 +52,7 @@ wait $hand_mutants_job || status=1
 cat build/ci_hand_mutants.log
 
 wait $formal_job || { status=1; tail -20 build/ci_formal.log; }
-grep -E "PASS|FAIL|proved|counterexample" build/ci_formal.log | tail -8
+grep -E "^HOLDING WORD" build/ci_formal.log
 
 # Constraints and taps on the placed database
 if [ $flow_status -eq 0 ]; then
