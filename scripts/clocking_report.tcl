@@ -98,6 +98,7 @@ read_spef $::env(SPEF)
 if {$broken && $mode eq "capture"} {
     set names [lsort [lmap inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[string match spare_* [$inst getName]]} continue
         $inst getName
     }]]
     set victim [[[ord::get_db_block] findInst [lindex $names 0]] findITerm SE]
@@ -214,8 +215,12 @@ proc port_registers {clock ports} {
 # ============================================================================
 
 if {$mode eq "capture"} {
+    # Spare flops have SE tied low until a change uses them
     set se_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match spare_* [$inst getName]]} {
+            continue
+        }
         if {[$inst findITerm SE] ne "NULL"} {
             lappend se_pins [find_pin [$inst getName]/SE]
         }
