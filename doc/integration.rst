@@ -15,20 +15,19 @@ its modulator. The modulator fills the notch at the block's south-west corner
 and abuts both inner edges of the notch, where the modulator data and clk_mod
 enter. This note gives what the chip needs to place, supply, clock and test
 the block. The ports and registers are specified in the interface document,
-and the on-chip clock controllers in the OCC note. Figures are from run 12,
-the ECO database of release 1.1, which was built on release 1.0.1's database
-(run 11), and name how they were measured, unless stated otherwise. The ECO
-adds the IQ_SWAP bit of CTRL as three scan flip-flops, 44 gates and one hold
-buffer, and keeps run 11's outline, pins, macros and power grid.
+and the on-chip clock controllers in the OCC note. Figures are from run 13,
+the full build of release 2.0 from its RTL, and name how they were measured,
+unless stated otherwise. Release 2.0 has the IQ_SWAP bit of CTRL in its RTL,
+keeps release 1.x's outline, pins, SRAM places and power grid, and carries
+39 groups of spare cells.
 
 Hand-off views
 ==============
 
 The Makefile builds every view from the checkout into ``build/monal_dfe``.
-``make signoff`` builds them all and then runs the sign-off. ``make iq-swap``
-writes release 1.1's views, under the same names, into
-``build/monal_dfe_iq_swap``, and ``make iq-swap-signoff`` then runs its
-sign-off. The views are listed in the following table.
+``make signoff`` builds them all and then runs the sign-off. Release 1.1's
+views are built from its own release commit. The views are listed in the
+following table.
 
 .. list-table::
    :header-rows: 1
@@ -75,7 +74,7 @@ sign-off. The views are listed in the following table.
 
 The kit has one set of extraction rules, so one SPEF serves the slow, typical
 and fast corners. The sign-off run extracts each corner again from the final
-database, and in run 12 its three files matched ``6_final.spef`` apart from
+database, and in run 13 its three files matched ``6_final.spef`` apart from
 the date (``scripts/spef_compare.sh``). The source constraints are
 ``constraints/common.sdc`` with ``constraints/func.sdc``, ``shift.sdc`` or
 ``capture.sdc``.
@@ -131,7 +130,7 @@ pins are given in the following table. Each pin lies wholly inside the die,
 The block holds eight SRAMs, one sample bank and one coefficient bank for each
 channel engine. They stand in one column against the east edge, in R0, as
 given in the following table (lower-left corners from the DEF). Each is
-14.630 x 6.000 um. In run 12 the two SRAMs of a pair are 0.048 um apart,
+14.630 x 6.000 um. In run 13 the two SRAMs of a pair are 0.048 um apart,
 which leaves one M4 track between them.
 
 .. list-table::
@@ -192,39 +191,39 @@ as the SDC takes it (``scripts/clocking_report.tcl``).
      - Mean arrival (ps)
    * - clk_mod
      - SS
-     - 268.6 to 290.0
-     - 21.4
-     - 257.9
+     - 269.5 to 291.2
+     - 21.8
+     - 258.2
    * - clk_mod
      - FF
-     - 157.4 to 185.1
-     - 27.7
-     - 155.8
+     - 158.1 to 185.4
+     - 27.4
+     - 155.9
    * - clk_dsp
      - SS
-     - 242.3 to 273.4
-     - 31.0
-     - 230.7
+     - 243.2 to 272.2
+     - 29.0
+     - 232.2
    * - clk_dsp
      - FF
-     - 145.7 to 169.5
-     - 23.8
-     - 142.6
+     - 147.2 to 170.1
+     - 23.0
+     - 143.5
    * - hclk
      - SS
-     - 182.7 to 197.4
-     - 14.7
-     - 176.2
+     - 190.2 to 199.7
+     - 9.5
+     - 180.3
    * - hclk
      - FF
-     - 113.3 to 120.5
-     - 7.2
-     - 108.3
+     - 114.2 to 124.6
+     - 10.4
+     - 110.7
 
 The specification limits insertion to 350 ps and skew to 80 ps for clk_mod and
 clk_dsp at SS, and the datasheet's clocking section derives the budget. The
 OCC's nine control flip-flops in each fast domain run on the raw clock. Their
-clock arrives 282.5 to 282.6 ps (clk_mod) and 256.4 to 257.3 ps (clk_dsp)
+clock arrives 282.7 to 282.9 ps (clk_mod) and 257.8 to 258.0 ps (clk_dsp)
 after the pin at SS, inside both limits, and they do not exchange data with
 the modulator or the port registers.
 
@@ -235,7 +234,7 @@ Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF. The budgets count from the mean clock arrival above (the
 SDC's reference pin), so the modulator data must change between 318 and
 568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
-466 ps at FF (run 12's mean arrivals of 257.9 and 155.8 ps). The slack of
+466 ps at FF (run 13's mean arrivals of 258.2 and 155.9 ps). The slack of
 each interface in the func mode is given in the following table. A positive
 slack is margin that the chip may use beyond the budget.
 
@@ -251,51 +250,51 @@ slack is margin that the chip may use beyond the budget.
      - Hold FF (ps)
    * - ``mod_*``
      - input 60 to 310 ps, clk_mod
-     - +279.9
-     - +421.3
-     - +165.3
-     - +96.6
+     - +281.0
+     - +423.1
+     - +163.6
+     - +93.7
    * - ``out_*``
      - output 460 ps, clk_dsp
-     - +387.1
-     - +455.5
-     - +90.8
-     - +43.4
+     - +331.1
+     - +432.4
+     - +93.4
+     - +44.2
    * - AHB-Lite inputs
      - input 1,250 ps, hclk
-     - +810.8
-     - +998.6
-     - +144.0
-     - +62.5
+     - +806.5
+     - +997.6
+     - +143.5
+     - +59.2
    * - AHB-Lite outputs
      - output 1,250 ps, hclk
-     - +999.5
-     - +1085.6
-     - +116.8
-     - +59.5
+     - +999.1
+     - +1084.0
+     - +114.0
+     - +57.7
    * - ``hresetn``
      - input 1,250 ps, hclk
-     - +292.1
-     - +580.6
-     - +280.1
-     - +128.9
+     - +286.8
+     - +578.2
+     - +237.3
+     - +107.4
    * - ``rst_mod_n``, ``rst_dsp_n``
      - asynchronous, one period of the domain
-     - +802.7
-     - +846.6
+     - +799.8
+     - +842.1
      - none
      - none
 
 The scan and test ports are timed at 100 MHz in the shift and capture modes,
 as given in the OCC note. Every port meets hold in every mode at SS and FF.
 The scan inputs hold into the first flip-flops of their chains with
-+22.5 ps at SS and +15.3 ps at FF in the func mode, and the scan outputs with
-+82.6 and +33.2 ps.
++28.2 ps at SS and +11.0 ps at FF in the func mode, and the scan outputs with
++84.0 and +35.2 ps.
 
 The figures come from ``scripts/port_report.tcl`` on the final database of
-run 12 with its SPEF, one corner loaded in each session, in the func mode for
-the table and in all three modes for hold. The sign-off run of run 12 also
-timed TT, which lay between the two.
+run 13 with its SPEF, one corner loaded in each session, in the func mode for
+the table and in all three modes for hold. The smallest port hold in any mode
+is +11.0 ps, on the scan inputs at FF in func and capture.
 
 Margin for the block's arcs
 ===========================
@@ -345,20 +344,22 @@ that the mode gives it. The kinds of arc are:
 - Output: the increase of the clock-to-output delay.
 - Output, early: how much earlier than the view's clock-to-output delay the
   port can change. The view holds only the longest timing, so this also
-  contains the block's own spread between shortest and longest timing (20 ps
-  on ``out_valid`` at SS, 15 ps of it in the clock path), and the chip must
-  subtract it for hold at its receiving register.
+  contains the block's own spread between shortest and longest timing
+  (20.9 ps on ``out_valid`` at SS in run 13 without the derates, 16.5 ps of
+  it in the clock path), and the chip must subtract it for hold at its
+  receiving register.
 - Tree, early and late: the decrease of the shortest and the increase of the
   longest clock insertion.
 
-Transitions are not derated. The block's own output transitions are slower
-than the view's by at most 2.2 ps (``scan_out[7]`` at SS), because the delay
-calculation on the routed port net gives a slower waveform than the driver's
-table at the same load.
+Transitions are not derated. In run 13 the block's own output transitions
+are slower than the view's by at most 1.91 ps (``out_i[7]`` at SS, in every
+mode), because the delay calculation on the routed port net gives a slower
+waveform than the driver's table at the same load.
 
-The figures in the following tables are a test of the check on release
-1.0.1's routed database as rebuilt in run 12, not on the hand-off database.
-A cell reads "none" where the interface has no such arc in that mode.
+The figures in the following tables are those of run 13's hand-off views,
+which ``scripts/check_liberty.tcl`` wrote to
+``reports/view_margin_MODE_CORNER.txt`` in the project's checks of that
+build. A cell reads "none" where the interface has no such arc in that mode.
 
 The margin in the func mode is given in the following table, as SS / TT / FF
 in ps.
@@ -375,38 +376,38 @@ in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 22.6 / 16.1 / 12.5
-     - 23.1 / 16.4 / 12.8
+     - 22.39 / 15.88 / 12.35
+     - 22.84 / 16.18 / 12.60
      - none
      - none
-     - 11.5 / 8.5 / 6.9
-     - 14.3 / 10.6 / 8.7
+     - 11.52 / 8.53 / 6.93
+     - 14.36 / 10.60 / 8.72
    * - out
      - none
      - none
-     - 18.5 / 13.6 / 10.9
-     - 39.0 / 26.8 / 20.8
-     - 10.5 / 7.9 / 6.4
-     - 13.0 / 9.8 / 8.1
+     - 21.32 / 15.33 / 12.04
+     - 39.58 / 27.35 / 20.92
+     - 10.62 / 8.00 / 6.53
+     - 13.07 / 9.72 / 8.04
    * - AHB
-     - 34.1 / 23.5 / 17.7
-     - 31.4 / 21.7 / 16.4
-     - 17.2 / 12.4 / 9.8
-     - 34.8 / 23.9 / 18.1
-     - 8.2 / 6.1 / 5.0
-     - 9.2 / 6.9 / 5.8
+     - 37.88 / 26.46 / 20.06
+     - 31.46 / 21.75 / 16.50
+     - 17.44 / 12.67 / 10.13
+     - 36.39 / 25.41 / 19.12
+     - 8.24 / 6.11 / 4.96
+     - 9.46 / 7.15 / 5.96
    * - reset
-     - 15.4 / 11.5 / 9.5
+     - 16.07 / 12.06 / 9.97
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 21.8 / 15.3 / 11.9
-     - 22.6 / 15.9 / 12.3
-     - 23.1 / 16.9 / 13.5
-     - 41.5 / 28.9 / 22.7
+     - 21.84 / 15.44 / 11.97
+     - 22.68 / 15.98 / 12.39
+     - 22.21 / 16.12 / 12.86
+     - 40.07 / 27.87 / 22.04
      - none
      - none
 
@@ -425,40 +426,40 @@ scan_clk, is given in the following table, as SS / TT / FF in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 24.9 / 17.9 / 14.1
-     - 25.4 / 18.3 / 14.4
+     - 24.65 / 17.70 / 13.96
+     - 25.14 / 18.03 / 14.22
      - none
      - none
-     - 14.0 / 10.3 / 8.5
-     - 14.3 / 10.6 / 8.7
+     - 14.01 / 10.35 / 8.52
+     - 14.36 / 10.60 / 8.72
    * - out
      - none
      - none
-     - 20.6 / 15.3 / 12.4
-     - 41.7 / 29.1 / 22.6
-     - 12.7 / 9.4 / 7.8
-     - 13.0 / 9.7 / 8.0
+     - 23.42 / 17.04 / 13.54
+     - 42.29 / 29.58 / 22.77
+     - 12.74 / 9.44 / 7.79
+     - 13.07 / 9.69 / 8.01
    * - AHB
-     - 36.3 / 25.3 / 19.3
-     - 33.7 / 23.6 / 18.1
-     - 19.4 / 14.2 / 11.4
-     - 37.7 / 26.3 / 20.1
+     - 40.06 / 28.22 / 21.59
+     - 33.75 / 23.60 / 18.12
+     - 19.66 / 14.45 / 11.68
+     - 39.25 / 27.73 / 21.03
      - none
      - none
    * - reset
-     - 53.4 / 37.1 / 28.3
+     - 53.43 / 37.44 / 28.77
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 24.0 / 17.2 / 13.5
-     - 24.9 / 17.8 / 13.9
-     - 25.5 / 18.8 / 15.1
-     - 44.4 / 31.3 / 24.6
-     - 10.6 / 8.0 / 6.7
-     - 16.4 / 12.5 / 10.5
+     - 24.09 / 17.26 / 13.58
+     - 24.98 / 17.83 / 14.01
+     - 24.51 / 17.97 / 14.48
+     - 43.01 / 30.28 / 24.01
+     - 10.57 / 7.98 / 6.59
+     - 16.24 / 12.40 / 10.32
 
 The margin in the capture mode is given in the following table, as SS / TT /
 FF in ps.
@@ -475,40 +476,40 @@ FF in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 22.6 / 16.1 / 12.5
-     - 23.1 / 16.4 / 12.8
+     - 22.39 / 15.88 / 12.35
+     - 22.84 / 16.18 / 12.60
      - none
      - none
-     - 11.5 / 8.5 / 6.9
-     - 14.3 / 10.6 / 8.7
+     - 11.52 / 8.53 / 6.93
+     - 14.36 / 10.60 / 8.72
    * - out
      - none
      - none
-     - 18.5 / 13.6 / 10.9
-     - 39.0 / 26.8 / 20.8
-     - 10.5 / 7.9 / 6.4
-     - 13.0 / 9.8 / 8.1
+     - 21.32 / 15.33 / 12.04
+     - 39.58 / 27.35 / 20.92
+     - 10.62 / 8.00 / 6.53
+     - 13.07 / 9.72 / 8.04
    * - AHB
-     - 36.3 / 25.3 / 19.3
-     - 31.4 / 21.7 / 16.4
-     - 19.4 / 14.2 / 11.4
-     - 37.7 / 26.3 / 20.1
+     - 40.06 / 28.22 / 21.59
+     - 31.46 / 21.75 / 16.50
+     - 19.66 / 14.45 / 11.68
+     - 39.25 / 27.73 / 21.03
      - none
      - none
    * - reset
-     - 51.1 / 35.3 / 26.7
+     - 51.17 / 35.62 / 27.16
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 105.3 / 78.4 / 63.2
-     - 32.5 / 23.0 / 17.9
-     - 23.1 / 16.9 / 13.5
-     - 41.5 / 28.9 / 22.7
-     - 10.6 / 8.0 / 6.7
-     - 11.8 / 9.0 / 7.6
+     - 88.45 / 66.03 / 54.02
+     - 32.76 / 23.16 / 17.91
+     - 22.21 / 16.12 / 12.86
+     - 40.07 / 27.87 / 22.04
+     - 10.57 / 7.98 / 6.59
+     - 11.97 / 9.16 / 7.72
 
 Power
 =====
@@ -539,11 +540,11 @@ and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
      - 1.080 to 144.936
 
 The chip's grid must reach every strap from M9 through its own via stacks.
-The sign-off run of run 12 found a worst static drop of 14.9 mV (2.12%) on
+The sign-off run of run 13 found a worst static drop of 14.9 mV (2.13%) on
 VDD and 14.8 mV (2.11%) on VSS, both at the coefficient SRAM of engine 3 in
-the north-east corner, with ideal supplies on the M8 pins. It took the 0.7 V supply, the
-workload's power at TT (61.6 mW, or 88 mA) and each SRAM at 2 mW. These are
-estimates, because the SRAM model is typical only.
+the north-east corner, with ideal supplies on the M8 pins. It took the 0.7 V
+supply, the workload's power at TT (61.7 mW, or 88 mA) and each SRAM at
+2 mW. These are estimates, because the SRAM model is typical only.
 
 The specification allows 3% per rail. The drop of the chip's grid down to the
 M8 pins adds to the block's own, so if 3% is to hold from the chip's supply to
@@ -585,6 +586,48 @@ included. Outputs are open. Every register of the block lies within 20 um
 with their places and orientations, and the nearest ungated leaf net of
 clk_mod, clk_dsp and hclk with its distance.
 
+In run 13 the 39 groups hold 663 cells, 17 in each, with 83.587 um2 of cell
+area (the masters' area summed over the spare instances of the final
+database). The plan that ``scripts/check_spares.tcl`` recomputes equals
+``reports/3_1_spares.rpt``, and on the final database no spare lies more
+than 2.48 um outside its group's footprint (``spare_g36_nand1``, against a
+limit of 4.0 um). The farthest of the 6,429 registers from its nearest group
+is ``u_mod_path.u_halfband2.pair_i[5][5]``, 15.3 um from ``spare_g14``. The
+check passed after the clock tree and on the final database, and its five
+broken copies failed. The nearest ungated leaves are summarized in the
+following table, with distances from the group's box to the nearest pin of
+the leaf net, as the spare list and the check give them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Leaf nets
+     - Gated leaf nets
+     - Groups within 20 um of an ungated leaf
+     - Farthest group from an ungated leaf (um)
+   * - clk_mod
+     - 399
+     - 216
+     - 22
+     - 81.2 (``spare_g25``)
+   * - clk_dsp
+     - 325
+     - 4
+     - 26
+     - 73.2 (``spare_g05``)
+   * - hclk
+     - 32
+     - 16
+     - 5
+     - 170.4 (``spare_g25``)
+
+A group far from a clock's leaves stands in another domain's area.
+``spare_g25``, in the south-east corner, is 13.9 um from a clk_dsp leaf, and
+``spare_g05``, on the west edge above the notch, is 9.5 um from a clk_mod
+leaf. For a change on hclk logic, ``spare_g23`` and ``spare_g33`` on the
+north edge sit on an ungated hclk leaf (0.0 um).
+
 A metal-only change joins a spare flop's clock pin to the nearest ungated
 leaf of its register's domain. A gated leaf (the halfband bank clocks and
 the configuration receivers' clocks) serves only a register with the same
@@ -594,10 +637,10 @@ and ``scripts/check_spares.tcl`` (``SPARES_USED``) then holds only the other
 spares to the unused rules. Each used spare flop is an added sink of the
 clock tree in the change's sign-off configuration.
 
-Limits of the run 12 views
+Limits of the run 13 views
 ==========================
 
-The run 12 views hold the following points, which the chip can rely on:
+The run 13 views hold the following points, which the chip can rely on:
 
 - The LEF abstract gives the L outline as an ``OVERLAP`` polygon and
   obstructs M1 to M8 over the L only. The notch is free on every layer, and

@@ -15,8 +15,7 @@ Monal-DFE has two on-chip clock controllers (OCCs), ``u_occ_mod`` on clk_mod
 clock pin and feeds its domain's whole tree. Every scan flip-flop is reached
 through one of the two OCCs or through the hclk mux ``u_hclk_mux``, which gives
 the hclk flip-flops scan_clk whenever test_mode is 1. The figures below are
-from the final netlist and database of run 12, the ECO database of release
-1.1, which was built on release 1.0.1's database.
+from the final netlist and database of run 13, the full build of release 2.0.
 
 Test ports
 ==========
@@ -71,7 +70,7 @@ that each OCC has seen scan_en high before it falls.
 The 16-cycle wait lets scan_en settle at every scan enable and clock-gate SE
 pin before the first pulse. The capture SDC bounds scan_en by one scan_clk
 period (10 ns) from its launching edge, against at least 16.9 ns to the first
-pulse on clk_mod. In run 12 scan_en reached its last SE pin 1.96 ns after the
+pulse on clk_mod. In run 13 scan_en reached its last SE pin 1.76 ns after the
 port at SS. Paths between clk_mod and clk_dsp are never exercised in capture,
 because only one OCC fires.
 
@@ -82,7 +81,9 @@ The chains are given in the following table. The scan flip-flop is
 ``SDFHx1``, which has only an inverted output, so a chain returns the
 complement of its input when it passes an odd number of inversions. The
 synchronizer stages, the reset pipelines, the OCCs' control flip-flops and the
-two reset-state flags (80 flip-flops in all) are not scanned.
+two reset-state flags (80 flip-flops in all) are not scanned. The 78 spare
+flip-flops, two in each spare cell group, are on no chain, and every input
+of theirs, the clock included, is tied low.
 
 .. list-table::
    :header-rows: 1
@@ -101,15 +102,11 @@ two reset-state flags (80 flip-flops in all) are not scanned.
      - yes
    * - 4
      - clk_dsp
-     - 889
-     - yes
-   * - 5
-     - clk_dsp
      - 888
      - no
-   * - 6
+   * - 5, 6
      - clk_dsp
-     - 889
+     - 889 each
      - yes
    * - 7
      - hclk (scan_clk in capture)
@@ -120,7 +117,7 @@ Scan port timing
 ================
 
 The shift mode times every port at 100 MHz, with budgets of 5 ns after the
-mean scan_clk arrival at the block's flip-flops (296.2 ps at SS and 182.2 ps
+mean scan_clk arrival at the block's flip-flops (296.4 ps at SS and 182.2 ps
 at FF). The slack is given in the following table.
 
 .. list-table::
@@ -132,42 +129,42 @@ at FF). The slack is given in the following table.
      - Hold SS (ps)
      - Hold FF (ps)
    * - scan_in[3:0]
-     - +4451.5
-     - +4574.2
-     - +37.9
-     - +22.5
+     - +4452.4
+     - +4575.3
+     - +54.6
+     - +16.3
    * - scan_in[6:4]
-     - +4494.2
-     - +4591.8
-     - +30.2
-     - +18.0
+     - +4487.4
+     - +4562.3
+     - +35.3
+     - +13.0
    * - scan_in[7]
-     - +4348.7
-     - +4514.3
-     - +208.4
-     - +98.8
+     - +4349.6
+     - +4514.4
+     - +209.3
+     - +99.7
    * - scan_out[3:0]
-     - +4480.6
-     - +4584.0
-     - +126.1
-     - +65.6
+     - +4493.9
+     - +4591.2
+     - +122.5
+     - +64.1
    * - scan_out[6:4]
-     - +4514.5
-     - +4603.4
-     - +69.5
-     - +27.3
+     - +4528.2
+     - +4611.9
+     - +71.6
+     - +29.9
    * - scan_out[7]
-     - +4611.6
-     - +4660.6
-     - +67.0
-     - +28.7
+     - +4606.7
+     - +4657.0
+     - +70.1
+     - +31.3
    * - test_occ_sel
-     - +387.6
-     - +586.8
+     - +389.5
+     - +588.3
      - none
      - none
 
-In capture, scan_en has +2738.8 ps of setup slack and +161.4 ps of hold slack
+In capture, scan_en has +2929.4 ps of setup slack and +165.3 ps of hold slack
 at SS against its bounds. The budgets let each input change at the rising edge
 of scan_clk, so an input driven on the falling edge has about 5 ns more hold
 margin than the table gives.
@@ -176,19 +173,22 @@ What was run
 ============
 
 The chain table comes from ``scripts/check_chains.tcl`` on the final database
-and from the shift simulation ``scripts/shift_sim/run.py`` on the final
-netlist, both run from release 1.1's patched source. That simulation flushed
-every chain with the length and inversion that the trace gives, and its copies
-with two scan inputs swapped and with one tied failed. The pulse
-figures come from ``scripts/occ_sim/run.sh``, which simulates the OCC RTL,
-unchanged by the ECO, with the kit's cell models. It gave two pulses per
+of run 13 and from the shift simulation ``scripts/shift_sim/run.py`` on its
+final netlist. That simulation flushed every chain with the length and
+inversion that the trace gives. Its copies with two scan inputs swapped,
+with one tied, with a flip-flop taken off chain 2 and with a spare flip-flop
+put into chain 4 failed. The pulse figures come from
+``scripts/occ_sim/run.sh``, which simulates the OCC RTL of release 2.0 with
+the kit's cell models. It gave two pulses per
 request on the selected OCC, the first 19.0 to 19.4 periods after the fall,
 and none on the other, and its two broken copies failed. The timing
 figures are from timing sessions on the final database with its SPEF, one
 corner loaded in each. ``scripts/clocking_report.tcl`` gave the scan_en
-figures with the capture SDC. The scan port table and the mean scan_clk
-arrival come from ``scripts/scan_port_report.tcl`` with the shift SDC, which
-takes the worst path of each group of ports and fails when a group has no
-checked path (it fails with scan_in[7] disconnected). The sign-off run of run
-12 passed, with its gate-level simulation of the testbench's scan-capture test
-on files.synth and on the final netlist. No ATPG run has been made.
+figures with the capture SDC, with the tied SE pins of the spare flip-flops
+left out. The scan port
+table and the mean scan_clk arrival come from ``scripts/scan_port_report.tcl``
+with the shift SDC, which takes the worst path of each group of ports and
+fails when a group has no checked path (it fails with scan_in[7]
+disconnected). The sign-off run of run 13 passed, with its gate-level
+simulation of the testbench's scan-capture test on files.synth and on the
+final netlist. No ATPG run has been made.

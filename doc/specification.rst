@@ -82,10 +82,10 @@ Characteristics
 ===============
 
 The block's main characteristics are given in the following table, with the
-figures of run 12, release 1.1, which adds CTRL IQ_SWAP to release 1.0.1's
-routed database (run 11) by a functional ECO. Power and IR drop rest
-on the SRAMs' typical-only model and are estimates. The clocking figures are given in the
-clocking section.
+figures of run 13, the full build of release 2.0 from its RTL. Release 2.0
+adds CTRL IQ_SWAP and 39 groups of spare cells and keeps release 1.x's
+outline. Power and IR drop rest on the SRAMs' typical-only model and are
+estimates. The clocking figures are given in the clocking section.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,7 @@ clocking section.
 
    * - Characteristic
      - Specification
-     - Run 12
+     - Run 13
      - Measured by
    * - Technology and corners
      - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
@@ -105,8 +105,7 @@ clocking section.
      - RTL parameter
    * - Cells after synthesis / placed
      - about 50,000
-     - 50,453 (the patched RTL, for the equivalence check) / 52,691 (release
-       1.0.1's 52,643 and the ECO's 48)
+     - 50,453 / 53,466, the 663 spare cells included
      - sign-off
    * - SRAMs
      - eight single-port 64x28
@@ -114,35 +113,35 @@ clocking section.
      - sign-off
    * - Standard-cell area
      - 
-     - 7,622.7 um2
-     - final stage
+     - 7,716.7 um2, the spare cells included
+     - sign-off
    * - Outline (bounding box, notch)
      - L, notch 40% of the width and 35% of the height
-     - 146.016 x 116.910 um, notch 58.428 x 41.040 um
+     - 146.016 x 116.910 um, notch 58.428 x 41.040 um, held from release 1.x
      - sign-off
    * - Utilization of the rows
      - 53% at the start
-     - 59.4% after routing
-     - final stage
+     - 53.1% at the start, 60.0% after routing
+     - floorplan and final stages
    * - SLVT share of cells
      - 25% at most
-     - 2.01%
+     - 2.02%
      - ``scripts/clock_report.tcl``
    * - Setup slack at SS, func and capture / shift
      - 0 or more
-     - +18.2 / +387.6 ps
+     - +16.6 / +389.5 ps
      - sign-off
    * - Hold slack, worst corner, func / shift / capture
      - 0 or more
-     - +11.9 / +11.9 / +11.9 ps, at FF
+     - +11.0 / +11.8 / +11.0 ps, at FF
      - sign-off
    * - Static IR drop per rail, each SRAM at 2 mW
      - 3% at most
-     - 2.12% (VDD), 2.11% (VSS), estimate
+     - 2.13% (VDD), 2.11% (VSS), estimate
      - sign-off
    * - Power on the workload at TT
      - 
-     - 61.6 mW, 38.2 mW of it in the SRAMs, estimate
+     - 61.7 mW, 38.2 mW of it in the SRAMs, estimate
      - sign-off
    * - Clock cycles per output at decimation 4
      - 14.0 at most (clk_dsp)

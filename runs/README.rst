@@ -144,3 +144,12 @@ without taps.
      - 0
      - 163 to 0 after ECO iterations 0 to 5
      - 7,623
+   * - 13
+     - release 2.0: IQ_SWAP in the RTL, release 1.x's outline held, 39 spare groups, mirroring in name order (commits 3ccff74 to e25760a); two builds
+     - GDS, ECO (two hold buffers), full sign-off and release 2.0
+     - +16.6 / +171.4 (extracted)
+     - 0
+     - +11.0 in func and capture, +11.8 in shift (+28.2 at SS)
+     - 0
+     - 9,289 to 0 after iterations 0 to 6
+     - 7,717

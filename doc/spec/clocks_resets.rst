@@ -105,7 +105,7 @@ OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
 therefore exactly one selecting cell and one clock gate, and the tree is built
 of SLVT buffers from a root beside the pin.
 
-The budget and the figures of run 12 are given in the following table. They
+The budget and the figures of run 13 are given in the following table. They
 are late arrivals of the rising edge with extracted parasitics and the
 variation above. The OCC, tree and total figures come from
 ``scripts/clock_report.tcl`` on the final database, the OCC figure at the
@@ -123,60 +123,60 @@ clock gate's output. The selecting cell's share comes from
      - clk_dsp FF
    * - OCC, port to clock gate output
      - 70
-     - 98.9
-     - 96.8
-     - 51.8
-     - 50.6
+     - 99.1
+     - 97.8
+     - 51.7
+     - 50.9
    * - of which the selecting cell
      - 
      - 35.0
-     - 34.1
+     - 34.3
      - 20.1
-     - 19.7
+     - 19.8
    * - Tree, gate output to the latest pin
      - 250
-     - 191.1
-     - 176.6
-     - 133.3
-     - 118.9
+     - 192.1
+     - 174.4
+     - 133.7
+     - 119.2
    * - Insertion, port to the latest pin
      - 350
-     - 290.0
-     - 273.4
-     - 185.1
-     - 169.5
+     - 291.2
+     - 272.2
+     - 185.4
+     - 170.1
    * - Margin
      - 30
-     - 60.0
-     - 76.6
+     - 58.8
+     - 77.8
      - 
      - 
    * - Skew
      - 80
-     - 21.4
-     - 31.0
-     - 27.7
-     - 23.8
+     - 21.8
+     - 29.0
+     - 27.4
+     - 23.0
 
-The OCC takes 27 to 29 ps more than its share, and two thirds of its delay is
-the clock gate. The tree takes 59 ps (clk_mod) and 73 ps (clk_dsp) less than
-its share, so the insertion keeps 60 ps of margin or more. hclk has no limit
-of its own. In run 12 it left ``u_hclk_mux`` 54.0 ps after its port and
-reached its flip-flops 182.7 to 197.4 ps after the port at SS (skew 14.7 ps),
-and 113.3 to 120.5 ps at FF (skew 7.2 ps), as ``scripts/clocking_report.tcl``
+The OCC takes 28 to 29 ps more than its share, and two thirds of its delay is
+the clock gate. The tree takes 58 ps (clk_mod) and 76 ps (clk_dsp) less than
+its share, so the insertion keeps 58 ps of margin or more. hclk has no limit
+of its own. In run 13 it left ``u_hclk_mux`` 54.0 ps after its port and
+reached its flip-flops 190.2 to 199.7 ps after the port at SS (skew 9.5 ps),
+and 114.2 to 124.6 ps at FF (skew 10.4 ps), as ``scripts/clocking_report.tcl``
 gives them.
 
 The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
 they are not sinks of its tree. They exchange data only with their own OCC's
 cells and the test ports, never with the modulator. Their clock arrives
-282.5 to 282.6 ps (clk_mod) and 256.4 to 257.3 ps (clk_dsp) after the port at
-SS in run 12, and the insertion and skew figures above include them.
+282.7 to 282.9 ps (clk_mod) and 257.8 to 258.0 ps (clk_dsp) after the port at
+SS in run 13, and the insertion and skew figures above include them.
 
 The data ports are budgeted from the mean clock arrival at the registers of
 their clock (the SDC's reference pin). That mean is the latency that the
-modulator's launch must match. The sign-off run of run 12 measured it,
+modulator's launch must match. The sign-off run of run 13 measured it,
 midway between early and late arrival, as given in the following table. The
-offsets of the port registers were measured on run 12 with
+offsets of the port registers were measured on run 13 with
 ``scripts/clocking_report.tcl``, from that script's own mean at SS, which
 equals the sign-off run's to 0.1 ps.
 
@@ -189,20 +189,20 @@ equals the sign-off run's to 0.1 ps.
      - Mean arrival at FF (ps)
      - Largest offset of a port register from the mean at SS (ps)
    * - clk_mod
-     - 257.9
-     - 191.0
-     - 155.8
-     - 5.6
+     - 258.2
+     - 191.2
+     - 155.9
+     - 3.4
    * - clk_dsp
-     - 230.7
-     - 173.0
-     - 142.6
-     - 0.8
+     - 232.2
+     - 174.0
+     - 143.5
+     - 2.3
    * - hclk
-     - 176.2
-     - 131.7
-     - 108.3
-     - 6.3
+     - 180.3
+     - 134.6
+     - 110.7
+     - 2.5
 
 Modes
 -----
@@ -270,9 +270,10 @@ The 16-cycle wait gives scan_en time to reach every scan flip-flop and every
 clock-gate SE pin before the first pulse. The capture SDC bounds scan_en by
 one scan_clk period (10 ns) from its launching edge to every SE pin and OCC
 synchronizer on clk_mod and clk_dsp, well inside the 19 periods (16.9 ns on
-clk_mod) before the first pulse. In run 12 scan_en reached its last SE pin
-1.96 ns after the port at SS, with 2.74 ns of slack against the bound
-(``scripts/clocking_report.tcl``).
+clk_mod) before the first pulse. In run 13 scan_en reached its last SE pin
+1.76 ns after the port at SS, with 2.93 ns of slack against the bound
+(``scripts/clocking_report.tcl``, which leaves out the spare flip-flops,
+whose SE pins are tied low).
 scan_clk stays selected until the synchronized scan_en has fallen.
 The cell therefore switches to the functional clock only while the gate is
 already closed, and no partial pulse reaches the tree. On the way back, the
@@ -291,9 +292,9 @@ frequencies. It counts, per capture request, the pulses on both OCC outputs,
 and checks their spacing, their width, the wait and the scan_clk pulses in
 shift. ``--broken wait`` and ``--broken pulses`` run the same checks on a copy
 with the wait or the pulse count changed, which must fail. Run on the RTL of
-run 12, whose OCC is that of the earlier runs, it gave exactly two pulses on
-the selected OCC and none on the other for each of the four capture requests,
-the first 19.0 to 19.4 periods after the fall, and both broken copies failed.
+run 13, it gave exactly two pulses on the selected OCC and none on the other
+for each of the four capture requests, the first 19.0 to 19.4 periods after
+the fall, and both broken copies failed.
 
 Resets
 ------

@@ -61,7 +61,9 @@ synth_units.txt`` of that run).
      - 7,398.0
 
 Placement removes the tie cells and adds repair buffers, and the clock trees
-and hold buffers come on top of the placed count.
+and hold buffers come on top of the placed count. The table is kept as the
+record of the sizing decision. The release 2.0 RTL, with IQ_SWAP, synthesizes
+to 50,461 cells and 7,391.9 um2, the SRAMs included, in run 13.
 
 Outline
 -------
@@ -80,7 +82,7 @@ W = 146.016 um and H = 116.910 um (the notch is 58.428 by 41.040 um, the core
 outline, so from release 2.0 it is held as it is, with the rows, the power
 grid, the SRAM places and the pin places that follow from it, and the
 starting utilization is reported instead of set. IQ_SWAP's cells take it from
-53.0% to 53.1% (7,492.1 um2 of cells and SRAMs in the 2.0 synthesis). The
+53.0% to 53.1% (7,492.1 um2 of cells and SRAMs in the synthesis of run 13). The
 die is drawn as the L itself, so the notch has no rows, no cells and no power
 grid, and it carries a routing obstruction on every layer as well. Signals
 route on M2 to M7.
@@ -88,8 +90,9 @@ route on M2 to M7.
 Regions and macros
 ------------------
 
-The regions follow the data flow, as given in the following table. The first
-placement with three taps (run 04) filled them as shown.
+The regions follow the data flow, as given in the following table. The
+placement of run 13, spare cells and taps included, filled them as shown
+(``scripts/region_util.tcl`` on ``3_place.odb``).
 
 .. list-table::
    :header-rows: 1
@@ -101,23 +104,23 @@ placement with three taps (run 04) filled them as shown.
    * - corner
      - a 25 um band along both inner edges of the notch
      - clk_mod pins, OCC_mod, comb, canceller, LMS
-     - 43.4%
+     - 44.0%
    * - north-west
      - above the notch
      - halfband 1 next to the corner, then halfband 2
-     - 58.4%
+     - 59.9%
    * - north
      - along the north edge
      - AHB slave, registers, hclk mux, test pins
-     - 63.1%
+     - 63.4%
    * - boundary
      - north-east of the inner corner
      - planned for the FIFO, now channel filter cells (see FIFO placement)
-     - 63.4%
+     - 64.3%
    * - east
      - the long arm
      - channel engines, combiner, output registers, OCC_dsp, SRAMs
-     - 57.1%
+     - 57.7%
 
 Global placement takes partial blockages as full ones, so the corner units are
 fenced into their band during global placement only, and the fence is lifted
@@ -149,23 +152,23 @@ FIFO placement
 The asynchronous FIFO has no region of its own. The plan put it in the
 boundary region, between the two trees, but an exclusive fence there made
 global placement diverge (GPL-0305, run 02). The FIFO is therefore placed
-freely, and the boundary region holds channel filter cells instead (4,301 in
-run 09).
+freely, and the boundary region holds channel filter cells instead (4,313 in
+run 13).
 
-In the routed block of run 11 the FIFO's 2,447 cells lie north of the
-boundary region, from x = 51.1 to 82.0 um and from y = 77.0 to 111.8 um, with
-their centre at (67.0, 98.8) um. That box takes in the east end of the
+In the routed block of run 13 the FIFO's 2,447 cells lie north of the
+boundary region, from x = 50.2 to 81.9 um and from y = 81.5 to 111.5 um, with
+their centre at (66.4, 97.9) um. That box takes in the east end of the
 north-west region, the west half of the north region under the AHB slave and
 the north-west corner of the east region. The write side (the 486 flip-flops
 on clk_mod: storage words, write pointer and the synchronizers of the read
-pointer) is centred at (65.8, 98.4) um, 30.9 um east of the centre of halfband
+pointer) is centred at (65.1, 97.5) um, 30.5 um east of the centre of halfband
 2, which writes it. The read side (the 67 flip-flops on clk_dsp) is centred
-12.5 um further east, at (78.2, 102.7) um.
+13.1 um further east, at (78.2, 101.6) um.
 
 Because every path from one side to the other is bounded by one period of
 the capturing clock, with the clock latency ignored, and has no hold check,
 the distance to the channel filter costs only margin on those bounds. The
-worst slack of the paths into, across and out of the FIFO in run 11 is given
+worst slack of the paths into, across and out of the FIFO in run 13 is given
 in the following table. It was measured by ``scripts/fifo_report.tcl`` with
 the func constraints at SS on the final database and its extracted
 parasitics.
@@ -182,40 +185,40 @@ parasitics.
      - clk_mod to clk_dsp
      - 28
      - 1,017.25
-     - +673.3
+     - +675.9
    * - write pointer to its read-side synchronizer
      - clk_mod to clk_dsp
      - 5
      - 1,017.25
-     - +837.7
+     - +852.2
    * - write-side flush to its read-side synchronizer
      - clk_mod to clk_dsp
      - 1
      - 1,017.25
-     - +893.2
+     - +892.3
    * - read pointer to its write-side synchronizer
      - clk_dsp to clk_mod
      - 5
      - 888.88
-     - +668.6
+     - +662.9
    * - clk_dsp reset pipeline to the write-side synchronizer
      - clk_dsp to clk_mod
      - 1
      - 888.88
-     - +611.9
+     - +609.4
    * - halfband 2 into the FIFO, setup and hold
      - clk_mod
-     - 490
+     - 488
      - 888.88 (period)
-     - +243.1 and +47.0
+     - +271.9 and +47.6
    * - FIFO to the channel filter, setup and hold
      - clk_dsp
-     - 119
+     - 121
      - 1,017.25 (period)
-     - +330.1 and +45.6
+     - +386.4 and +39.1
 
 The endpoint counts include the scan inputs that the chains put behind
-halfband 2 and the FIFO. The smallest margin on a crossing bound, +611.9 ps,
+halfband 2 and the FIFO. The smallest margin on a crossing bound, +609.4 ps,
 is more than half of either period, so the FIFO is left where the placer
 puts it. The boundary region stays in the region report as a measure of how
 full that area is.
@@ -321,8 +324,12 @@ given in the following table (own script, extracted parasitics).
      - 21.4 / 290.0
      - 31.0 / 273.0
      - 282.6, inside the tree
+   * - Run 13
+     - 21.8 / 291.2
+     - 29.0 / 272.2
+     - 282.9, inside the tree
 
-The tree's own spread was 21 to 29 ps in runs 10 and 11, and the rebuild's
+The tree's own spread was 21 to 29 ps in runs 10, 11 and 13, and the rebuild's
 latest arrivals lay 7 and 27 ps beyond run 10's, up to about one delay buffer, so
 a skew of 21 to 45 ps at SS is to be expected between builds of one flow,
 against the 80 ps limit. Builds of one commit now repeat, so they give one
@@ -342,8 +349,9 @@ flip-flops are spread evenly over its chains, so that the longest chain, which
 sets the shift time, is as short as the split allows. The plan's split of three
 chains on clk_mod and four on clk_dsp assumed the clk_dsp domain to be the
 larger one. The flop counts of the first synthesis showed the opposite, and
-the split is four chains on clk_mod, three on clk_dsp and one on hclk. The chains of run 10 are
-listed in the following table.
+the split is four chains on clk_mod, three on clk_dsp and one on hclk. The
+chains of run 13 are listed in the following table. They include the
+IQ_SWAP flip-flops, and the 78 spare flip-flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -358,12 +366,12 @@ listed in the following table.
      - 850, 851, 851, 851
    * - 4 to 6
      - clk_dsp
-     - 2,665
-     - 888, 888, 889
+     - 2,666
+     - 888, 889, 889
    * - 7
      - hclk
-     - 278
-     - 278
+     - 280
+     - 280
 
 The planned split would have given a longest chain of 1,135 flip-flops on
 clk_mod, against 889 on clk_dsp now.
@@ -426,11 +434,11 @@ Hold is repaired after the tree and again at global route with a margin of
 
 A build repaired to 14 ps is expected at sign-off with at least 9.7 ps at FF
 on its register paths, and so with 3.7 ps or more once the chip is timed
-flat. Run 11 met that on every register path (+11.9 ps at FF, extracted), but
-not on one port path. The new chain order starts chain 6 at a flip-flop
-113 um (Manhattan) from scan_in[6]. The flow's worst hold at global route,
-under its own SDC, was +9.0 ps at FF, and on the routed wires that port path
-came out at +0.9 ps at FF in func.
+flat. Run 11, the first build with the present chain order, met that on every
+register path (+11.9 ps at FF, extracted), but not on one port path. Its
+chain 6 started at a flip-flop 113 um (Manhattan) from scan_in[6]. The flow's
+worst hold at global route, under its own SDC, was +9.0 ps at FF, and on the
+routed wires that port path came out at +0.9 ps at FF in func.
 
 Hold in the three mode SDCs is therefore checked on the routed database by an
 ECO stage, one mode after another (func, shift, capture), which holds every
@@ -445,6 +453,14 @@ that route the clock trunks' double-spacing rule is taken off, since the
 trunks are already routed with their spacing, and the router otherwise
 marks their pin connections beside the rails. A mode that already has the
 margin leaves the database unchanged.
+
+Run 13 shows the same pattern on other ports. Its worst hold at global route
+was +12.7 ps at FF, and on the routed wires two scan input paths fell under
+the margin at FF: scan_in[5] into the first flip-flop of chain 5 at +0.1 ps
+in func, and scan_in[3] into the first flip-flop of chain 3 at +3.2 ps in
+shift. The func and shift rounds inserted one hold buffer each, and the
+capture round found +11.3 ps and inserted none. The final database has
++11.5 ps of hold at FF under the flow's merged SDC.
 
 Repeatable builds
 -----------------
@@ -478,9 +494,15 @@ forced. Every step still runs with the baseline routines
 (``GLIBC_TUNABLES`` in the Makefile) and without address randomization
 (``setarch -R`` in ``scripts/run_logged.sh``), so that a host with other CPU
 features runs the same code. The first line of every stage log names the CPU.
-Every build compared so far (runs 10 to 12) ran on one CPU model, an Intel
-Xeon Processor at 2.00 GHz with FMA, AVX2 and AVX-512, so equal databases on
-another model are expected from these measures but have not been shown.
+Runs 10 to 12 ran on an Intel Xeon Processor at 2.00 GHz with FMA, AVX2 and
+AVX-512. Run 13 ran on an AMD EPYC with FMA and AVX2 (the first line of its
+stage logs), and there release 1.0.1 was built again from e3f73dd at 12
+threads. Its netlist and its floorplan, global placement, placement, global
+route, routed and final databases equal those of run 12 digest for digest,
+so the two CPU models give the same databases. The one stage that differed is the
+clock tree of that flow, where the kit's mirroring pass flipped cells the
+third way seen so far (place digest 8e6eb679f953a070, HPWL 172,817.7 um),
+which global route's legalization brought back to run 12's database.
 
 One tool step depended on where the checkout lies. The kit's mirroring pass
 (optimize_mirroring), after placement and after the clock tree, chose
@@ -494,8 +516,14 @@ flips candidates greedily in that order, so nets of equal length are taken
 in address order, and the heap's layout changes with the length of the path
 strings that a session holds. From release 2.0 the flow runs the same greedy
 pass from its own script (``flow/lib/mirror.tcl``), with the nets ordered by
-length and then by name. On release 1.0.1's legalized global placement it flipped as many cells as
-the tool (13,838) to the same wire length (162,275.1 um from 165,313.8 um).
+length and then by name. On release 1.0.1's legalized global placement it
+flipped as many cells as the tool (13,838) to the same wire length
+(162,275.1 um from 165,313.8 um). In run 13 two builds of release 2.0, at
+checkout paths of 38 and 46 characters, gave equal digests at every stage
+and database files equal byte for byte up to the clock tree. From global
+route on the files still differ in 213 to 470 bytes of internal object
+numbering, whose cause was not found, while the DEF, netlist, LEF, GDS
+records and Liberty views are equal.
 
 ``make signoff`` writes a digest of every stage database to
 ``reports/digests.txt``: the synthesized netlist's hash, and for each database
