@@ -42,17 +42,20 @@ not applicable, record writing `runs/signoff.csv`), and
 included. It took 3 hours 35 minutes with the release build beside it.
 
 **Release build.** A second clean checkout, at a path of another length,
-ran `make THREADS=12 signoff` at 0943082 (the first build's recorded rows
-added to e25760a, no build input changed): SIGNOFF PASS (28 passed, the
+built through the views at e25760a beside the first build and then ran
+`make THREADS=12 signoff` at 0943082 (the first build's recorded rows added,
+no build input changed, nothing rebuilt): SIGNOFF PASS (28 passed, the
 record check comparing 16 figures) with `scripts/own_checks.sh` passing, and
 `signoff run signoff/monal_dfe.toml --release` then ended SIGNOFF PASS (28
 passed) with `signoff/pending` empty. Its stage digests equal the first
 build's at every stage, and its netlist, DEF, LEF, GDS records and nine
 Liberty views are equal to the first build's, so the mirroring step now
 repeats across checkout paths. The LEF abstract is byte for byte that of
-release 1.1, rebuilt from e3f73dd for the comparison (`scripts/lef_compare.py`). Both builds ran on an AMD EPYC (FMA, AVX2);
-release 1.0.1, rebuilt on that host from e3f73dd, gave the digests that run
-12 recorded on an Intel Xeon from its netlist to its routed database.
+release 1.1, rebuilt from e3f73dd for the comparison
+(`scripts/lef_compare.py`). Both builds ran on an AMD EPYC (FMA, AVX2).
+Release 1.0.1, rebuilt on that host from e3f73dd, gave the digests that run
+12 recorded on an Intel Xeon from its netlist to its final database, the
+clock tree's old mirroring step aside.
 
 The targets of the specification and the results of release 1.1 (run 12) and
 release 2.0 (run 13) are given below, from the recorded sign-off runs, with
