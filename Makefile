@@ -300,3 +300,6 @@ $(BUILD)/reports/6_eco_check_%.rpt: $(BUILD)/6_eco.spef constraints/common.sdc c
 $(BUILD)/reports/6_eco_slack.rpt: $(ECO_CHECKS)
 	awk 'NR == 1 || $$1 != "mode"' $^ > $@
 	cat $@
+
+# Release 2.1, the metal-only change on this release
+include eco/bus_error/bus_error.mk
