@@ -441,3 +441,93 @@ full build of release 2.0.
        held as they are, and the starting utilization is reported.
      - Sign-off placement figures and the die-area goal on run 13. The LEF
        compared with release 1.1's.
+
+7 Review of release 2.1
+=======================
+
+The plan for release 2.1, which adds STATUS BUS_ERROR by a metal-only change
+that uses release 2.0's spare cells, was reviewed before the change was made.
+The findings are listed in the following table with the test or run that
+covers each. Run 14 is the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 34
+     - The flag is a spare flop stitched into the hclk chain. The chain
+       check and the shift simulation fail on any spare flop in a chain,
+       and the spare check exempts only the clock pin of a used spare, so
+       it still fails on the flop's SI and QN pins.
+     - high
+     - The spare check, the chain check, the shift simulation and the
+       clocking report all read the used-spare list. A listed spare flop
+       counts as a functional flop and must be on its own domain's chain
+       with SE on scan_en. An unlisted spare on a chain still fails, and the
+       broken copies stitch an unused spare.
+     - Own checks on the release 2.1 database with the used-spare list, run
+       14, the shift simulation running through the lengthened hclk chain.
+       Broken copies (an unlisted spare stitched into chain 4, the used flop
+       left off its chain) that must fail.
+   * - 35
+     - Clock nets are routed on M4 to M7, so the hclk leaf net that gains
+       the flag's clock pin has V3 and M4 wiring. An incremental route tears
+       the net up and routes it again, which changes those layers and fails
+       the held layers. The AHB port nets and scan_en can do the same.
+     - medium
+     - The layers of every touched net are read from release 2.0's DEF
+       first. A net that gains a load keeps its wiring and gains a short M1
+       to M3 branch from one of its pins. Other nets that the router would
+       move are held as special wires. The [frozen] table holds every layer
+       that the change does not need, and any layer opened is recorded with
+       its reason.
+     - Sign-off frozen check with base_layers and the held layers on the
+       release 2.1 database. Run 14 lists the layers that changed.
+   * - 36
+     - A clear decoded from the STATUS address, the write bit and
+       hwdata[2] alone is active in idle cycles, where the slave's address
+       registers follow the bus, and on the edge on which a wrong-size
+       STATUS write fails. A write of 0x4 to 0x00C answered by another
+       slave, or a byte write, then clears a set flag, and the plan gave no
+       priority between set and clear.
+     - medium
+     - The clear is qualified by the slave's transfer state, so only an
+       accepted word write to STATUS that ends OKAY clears. The set wins
+       over the clear.
+     - Bench run ``test=bus_error``: a byte write of 0x4 to STATUS after an
+       ERROR leaves the flag at 1, and an unselected write of 0x4 at an
+       address ending in 0x00C while the flag is 1 clears nothing.
+       Hand-made mutants that drop each qualifying term of the clear. The
+       size term and the set priority each keep a wrong-size write from
+       clearing, so dropping one of them alone changes no port, and the two
+       are also dropped together.
+   * - 37
+     - ahb_hrdata has no enable flop in ASAP7, so its hold selection is in
+       its D logic. The flag ORed with the STATUS select at the D pin of
+       ahb_hrdata[2] sets bit 2 on an ERROR response, a write or an idle
+       cycle with the address at 0x00C, all of which must leave ahb_hrdata
+       unchanged, and equivalence fails on that register.
+     - medium
+     - The flag enters ahb_hrdata[2]'s D logic as an AND-OR term under the
+       STATUS select and the existing load condition, and the RTL patch
+       writes the read the same way.
+     - Bench comparison of ahb_hrdata after ERROR responses to STATUS and
+       after idle cycles at 0x00C with the flag set. Sign-off equiv and rtl
+       on the edited netlist, run 14.
+   * - 38
+     - A set taken from the ERROR_FIRST state acts one edge after ahb_hresp
+       rises, while the specification sets the flag on that edge, so
+       equivalence against an RTL patch written from the specification
+       fails on the flag's next state.
+     - low
+     - The set is the D term of ahb_hresp's register, in the edit and in
+       the RTL patch alike.
+     - Sign-off equiv and rtl on the edited netlist, run 14. Bench: a STATUS
+       read right after each kind of ERROR returns 1. No read samples the
+       flag before the second ERROR edge, so only equivalence sees a late
+       set.

@@ -197,7 +197,7 @@ slower.
      - never ERROR except for the size
    * - any address with ``ahb_hsize`` other than 3'b010
      - 1
-     - then ERROR, nothing changes
+     - then ERROR
    * - read of CTRL, CANCEL or COEF, write of a TAPk word
      - 3
      - ERROR while the domain is in reset
@@ -222,7 +222,8 @@ Responses
 
 Every transfer ends OKAY except in the cases given in the following table,
 which end with the two-cycle ERROR response. A transfer that ends with ERROR
-changes no register. The only exception is a COEF write cut short by a clk_dsp
+changes no register other than BUS_ERROR (from release 2.1), which every ERROR
+response sets. The only other exception is a COEF write cut short by a clk_dsp
 reset, described in the section on collisions.
 
 .. list-table::
@@ -285,7 +286,7 @@ CANCEL_TAPS (3 in this build, 1 to 3 accepted), so the addresses from
      - 0x0000_0080
    * - 0x00C
      - STATUS
-     - RO
+     - RO, [2] W1C from release 2.1
      - hclk
      - see STATUS
    * - 0x010 + 8k
@@ -304,7 +305,8 @@ CANCEL_TAPS (3 in this build, 1 to 3 accepted), so the addresses from
      - clk_dsp
      - none (SRAM)
 
-Writes to ID and STATUS are ignored and respond OKAY. Writes to a TAPk word are
+Writes to ID and STATUS are ignored and respond OKAY, except that from release
+2.1 a STATUS write can clear BUS_ERROR. Writes to a TAPk word are
 ignored and respond OKAY, or ERROR while clk_mod is in reset. Reads of COEF[n]
 return 0, or ERROR while clk_dsp is in reset. Bits not listed below read 0 and
 ignore writes.
@@ -411,27 +413,63 @@ FREEZE and STEP arrive in clk_mod together, on one clk_mod edge.
 STATUS (0x00C)
 --------------
 
-STATUS shows the reset state of the fast domains as hclk sees it. The fields are
-given in the following table.
+STATUS shows the reset state of the fast domains as hclk sees it and, from
+release 2.1, whether the slave has given an ERROR response since the flag was
+last cleared. The fields are given in the following table.
 
 .. list-table::
    :header-rows: 1
 
    * - Bits
      - Field
+     - Access
      - Meaning
    * - [0]
      - MOD_RESET
+     - RO
      - clk_mod domain in reset
    * - [1]
      - DSP_RESET
+     - RO
      - clk_dsp domain in reset
+   * - [2]
+     - BUS_ERROR
+     - W1C
+     - from release 2.1: 1 after an ERROR response of the slave, 0 after
+       hresetn. In release 2.0 the bit reads 0 and ignores writes
 
 A bit is set at most 3 hclk cycles after its port reset falls (measured to the
 OKAY cycle of the STATUS read). It clears 2 to 6 hclk cycles after the port
 rises, once the domain's own synchronized reset has ended, and it does not
 clear before that. The same view decides the ERROR responses of the domain's
 registers.
+
+BUS_ERROR (from release 2.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Behind a bridge that posts writes, a write is complete for the processor before
+the slave answers, so the ERROR response of a refused CTRL, CANCEL or COEF write
+never reaches the software. BUS_ERROR records every such response, so that a
+sequence of writes can be checked with one STATUS read. It is an hclk register
+on the hclk scan chain, and in capture mode it captures on scan_clk as the
+other hclk flip-flops do. Ports, port timing, wait states and every other field
+and rule are as in release 2.0.
+
+- BUS_ERROR is set on the hclk edge on which ``ahb_hresp`` rises, which is the
+  edge that starts the first cycle of an ERROR response. Every ERROR response
+  sets it, whatever the address and the cause.
+- A word write to STATUS that ends OKAY with ``ahb_hwdata[2]`` = 1 clears it
+  on the edge that starts the write's OKAY cycle. A write with
+  ``ahb_hwdata[2]`` = 0 changes nothing, and bits [1:0] ignore writes. The
+  clear is taken from the slave's own transfer, so idle and BUSY cycles and
+  cycles with ``ahb_hsel`` low clear nothing, whatever ``ahb_haddr`` and
+  ``ahb_hwdata`` show.
+- A STATUS read returns the flag as it stands on the edge that starts the
+  read's OKAY cycle. Like every register, the flag reaches ``ahb_hrdata`` only
+  on that edge.
+
+The outcome where a set, a clear, a read and a reset meet is given in the
+collisions table.
 
 TAPk_RE and TAPk_IM (0x010 + 8k, 0x014 + 8k)
 --------------------------------------------
@@ -545,7 +583,8 @@ accept every listed outcome.
    * - Access while a domain is in reset
      - An access whose address phase is sampled while the domain's port reset
        is low, or while STATUS shows the domain in reset, ends with ERROR and
-       changes nothing. ID, STATUS and unmapped addresses are unaffected.
+       changes nothing but BUS_ERROR (from release 2.1). ID, STATUS and
+       unmapped addresses are unaffected.
    * - Port reset falling while an access waits
      - The transfer ends with ERROR if the reset falls 4 or more hclk cycles
        before it would otherwise end. Closer than that, it may end OKAY. A
@@ -584,3 +623,25 @@ accept every listed outcome.
        gives the last update that it lets through. That update lies at most
        10 clk_mod cycles after the write is registered, which is less than 4
        hclk cycles after the OKAY cycle.
+   * - Set and clear of BUS_ERROR on one edge (from release 2.1)
+     - The set wins, and BUS_ERROR is 1 after the edge.
+   * - STATUS write with ``ahb_hsize`` other than 3'b010 and
+       ``ahb_hwdata[2]`` = 1 (from release 2.1)
+     - Ends with ERROR, sets BUS_ERROR and clears nothing.
+   * - Idle or BUSY cycle, or cycle with ``ahb_hsel`` low, with
+       ``ahb_haddr`` at 0x00C (from release 2.1)
+     - Changes nothing. A write of 0x4 to 0x00C that another slave answers
+       leaves BUS_ERROR set, and ``ahb_hrdata`` keeps its last value
+       whatever BUS_ERROR holds.
+   * - STATUS read right after an ERROR response (from release 2.1)
+     - Returns BUS_ERROR = 1. The earliest address phase that the read can
+       have is sampled in the second ERROR cycle, after the flag is set.
+   * - STATUS read right after a clearing STATUS write (from release 2.1)
+     - Returns BUS_ERROR = 0. The read's address phase is sampled in the
+       write's OKAY cycle at the earliest, after the clearing edge. A
+       transfer between the two that ends with ERROR sets the flag again.
+   * - hresetn, rst_mod_n or rst_dsp_n and BUS_ERROR (from release 2.1)
+     - hresetn clears BUS_ERROR on every edge that samples it low, and wins
+       over a set on the same edge. rst_mod_n and rst_dsp_n leave it
+       unchanged. The ERROR responses that a fast domain's reset causes set
+       it like any other.
