@@ -21,6 +21,19 @@ foreach clock $clock_names {
     }
 }
 
+# Spares that a metal-only change uses, with their roles
+set used_roles [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    set handle [open $::env(SPARES_USED)]
+    while {[gets $handle line] >= 0} {
+        set line [string trim $line]
+        if {$line ne "" && [string index $line 0] ne "#"} {
+            dict set used_roles [lindex $line 0] [lindex $line 1]
+        }
+    }
+    close $handle
+}
+
 # ============================================================================
 # List
 # ============================================================================
@@ -35,6 +48,11 @@ puts $handle "# orientation) and, for each clock, the nearest leaf net that no c
 puts $handle "# other than the OCC's own drives, with the distance from the group's box to"
 puts $handle "# the nearest pin of that net. Every input of a spare is on its group's tie"
 puts $handle "# net, and every output is open. Places and distances are in um."
+if {[dict size $used_roles]} {
+    puts $handle "#"
+    puts $handle "# Cells marked 'used' are wired by a metal-only change, in the role named,"
+    puts $handle "# and the rules above hold for the other cells only."
+}
 
 set cells 0
 foreach entry $plan {
@@ -51,8 +69,12 @@ foreach entry $plan {
             error "${group}_$role is missing or not $master"
         }
         lassign [$inst getLocation] cx cy
-        puts $handle [format "cell   %-16s %-22s %9.3f %9.3f  %s" [$inst getName] $master \
-            [spare_microns $cx] [spare_microns $cy] [$inst getOrient]]
+        set mark ""
+        if {[dict exists $used_roles [$inst getName]]} {
+            set mark "  used [dict get $used_roles [$inst getName]]"
+        }
+        puts $handle [format "cell   %-16s %-22s %9.3f %9.3f  %s%s" [$inst getName] $master \
+            [spare_microns $cx] [spare_microns $cy] [$inst getOrient] $mark]
         incr cells
     }
     foreach clock $clock_names {

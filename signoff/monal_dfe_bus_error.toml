@@ -27,7 +27,7 @@ gds   = "$build/6_final.gds"
 start  = "$base/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-except = ["SPARE_FLAG"]
+except = ["spare_g33_ff0"]
 reason = "the BUS_ERROR flag is a spare scan flop of release 2.0, whose clock pin joins the nearest ungated hclk leaf net as an added sink"
 
 [[goal]]
