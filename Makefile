@@ -216,10 +216,18 @@ check-views:
 test:
 	scripts/ci_test.sh
 
+# SPARES_USED names a change's list of used spares, whose flops the chain
+# check and the shift simulation take as functional, and which adds the
+# broken copy that takes the first used flop off its chain
+SPARES_USED ?=
+CHAINS_ODB  ?= $(BUILD)/3_place.odb
+CHAINS_RUN  := ODB=$(CHAINS_ODB) SPARES_USED=$(SPARES_USED) $(OPENROAD) scripts/check_chains.tcl
+
 check-chains:
-	ODB=$(BUILD)/3_place.odb $(OPENROAD) scripts/check_chains.tcl
-	! ODB=$(BUILD)/3_place.odb CHAINS_BROKEN=offchain $(OPENROAD) scripts/check_chains.tcl
-	! ODB=$(BUILD)/3_place.odb CHAINS_BROKEN=spare $(OPENROAD) scripts/check_chains.tcl
+	$(CHAINS_RUN)
+	! CHAINS_BROKEN=offchain $(CHAINS_RUN)
+	! CHAINS_BROKEN=spare $(CHAINS_RUN)
+	$(if $(SPARES_USED),! CHAINS_BROKEN=used_off $(CHAINS_RUN))
 
 occ-sim:
 	scripts/occ_sim/run.sh
@@ -229,12 +237,15 @@ occ-sim:
 # Scan shift through every chain, and unknown control outputs after reset
 NETLIST ?= $(BUILD)/6_final.v
 
+SHIFT_RUN := scripts/shift_sim/run.py $(if $(SPARES_USED),--used $(SPARES_USED))
+
 shift-sim:
-	scripts/shift_sim/run.py $(NETLIST)
-	! scripts/shift_sim/run.py --broken swap $(NETLIST)
-	! scripts/shift_sim/run.py --broken tie $(NETLIST)
-	! scripts/shift_sim/run.py --broken offchain $(NETLIST)
-	! scripts/shift_sim/run.py --broken spare $(NETLIST)
+	$(SHIFT_RUN) $(NETLIST)
+	! $(SHIFT_RUN) --broken swap $(NETLIST)
+	! $(SHIFT_RUN) --broken tie $(NETLIST)
+	! $(SHIFT_RUN) --broken offchain $(NETLIST)
+	! $(SHIFT_RUN) --broken spare $(NETLIST)
+	$(if $(SPARES_USED),! $(SHIFT_RUN) --broken used_off $(NETLIST))
 
 xcheck:
 	scripts/xcheck/run.py

@@ -5,9 +5,12 @@
 # Run as openroad -no_init -no_splash -exit scripts/check_chains.tcl with ODB
 # naming a database, or NETLIST naming a flat netlist. Exits 1 on a failure.
 # CHAINS_BROKEN=tail checks the chain ends as if each chain ended at its
-# first flop, CHAINS_BROKEN=offchain takes a functional flop out of chain 2
-# and CHAINS_BROKEN=spare stitches a spare flop into chain 4, each on a copy
-# in memory, and each must fail.
+# first flop, CHAINS_BROKEN=offchain takes a functional flop out of chain 2,
+# CHAINS_BROKEN=spare stitches an unused spare flop into chain 4 and
+# CHAINS_BROKEN=used_off takes the first used spare flop off its chain, each
+# on a copy in memory, and each must fail. SPARES_USED names the list of
+# spares that a change uses (INSTANCE ROLE [PIN ...] a line), whose flops
+# are checked as functional scan flops.
 
 set chain_domains {
     0 clk_mod 1 clk_mod 2 clk_mod 3 clk_mod
@@ -56,6 +59,37 @@ proc matches {name patterns} {
         }
     }
     return 0
+}
+
+# ============================================================================
+# Used spares
+# ============================================================================
+
+# Spare flops of the list, name -> role
+set used_flops [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file readable $::env(SPARES_USED)]} {
+        fail "no used spare list $::env(SPARES_USED)"
+    } else {
+        set handle [open $::env(SPARES_USED)]
+        foreach line [split [read $handle] \n] {
+            set line [string trim [regsub {#.*} $line {}]]
+            if {$line eq ""} {
+                continue
+            }
+            lassign $line name role
+            set inst [$block findInst $name]
+            if {![regexp {^[a-z][a-z0-9_]*$} $role]} {
+                fail "used spare list: '$line' has no role word after the cell name"
+            } elseif {$inst eq "NULL"} {
+                fail "used spare $name is not in the design"
+            } elseif {[string match SDF* [[$inst getMaster] getName]]} {
+                dict set used_flops $name $role
+            }
+        }
+        close $handle
+        puts "used spare flops: [dict size $used_flops] from $::env(SPARES_USED)"
+    }
 }
 
 # ============================================================================
@@ -166,12 +200,12 @@ switch -- $broken {
         puts "broken: [$flop getName] taken out of chain 2"
     }
     spare {
-        # The first spare flop goes between chain 4's first two flops
+        # The first unused spare flop goes between chain 4's first two flops
         set head [next_flop [[$block findBTerm "scan_in\[4\]"] getNet]]
         set after [next_flop [[$head findITerm QN] getNet]]
         set spare {}
         foreach inst [$block getInsts] {
-            if {[matches [$inst getName] $spare_flops]} {
+            if {[matches [$inst getName] $spare_flops] && ![dict exists $used_flops [$inst getName]]} {
                 set spare $inst
                 break
             }
@@ -188,6 +222,24 @@ switch -- $broken {
         [$after findITerm SI] disconnect
         [$after findITerm SI] connect $spare_net
         puts "broken: [$spare getName] stitched into chain 4 after [$head getName]"
+    }
+    used_off {
+        # The first used spare flop goes back to its tie net, and the flop
+        # after it takes its SI net
+        if {![dict size $used_flops]} {
+            error "CHAINS_BROKEN=used_off needs a used spare flop in SPARES_USED"
+        }
+        set flop [$block findInst [lindex [dict keys $used_flops] 0]]
+        set after [next_flop [[$flop findITerm QN] getNet]]
+        set net [[$flop findITerm SI] getNet]
+        set tie [$block findNet [regsub {_ff[0-9]+$} [$flop getName] _tie_net]]
+        $tie setDoNotTouch 0
+        [$flop findITerm SI] disconnect
+        [$flop findITerm SI] connect $tie
+        [$flop findITerm QN] disconnect
+        [$after findITerm SI] disconnect
+        [$after findITerm SI] connect $net
+        puts "broken: [$flop getName] taken off its chain, [$after getName] takes its SI net"
     }
     default {
         error "CHAINS_BROKEN=$broken is not a known mode"
@@ -241,8 +293,14 @@ dict for {chain expected} $chain_domains {
         dict set chained $name $chain
         dict lappend members $chain $inst
         incr length
-        if {[matches $name $spare_flops]} {
-            fail "chain $chain: $name is a spare flop"
+        if {[dict exists $used_flops $name]} {
+            set enables [sources [[$inst findITerm SE] getNet]]
+            if {$enables ne $enable_port} {
+                fail "chain $chain: used spare flop $name has SE from {$enables}, not $enable_port"
+            }
+            puts "chain $chain: used spare flop $name ([dict get $used_flops $name]) at place $length"
+        } elseif {[matches $name $spare_flops]} {
+            fail "chain $chain: $name is a spare flop that is not listed as used"
         }
 
         lassign [domain_of $inst] domain shiftable
@@ -319,7 +377,7 @@ if {[info exists ::env(ODB)]} {
 # Coverage
 # ============================================================================
 
-# Spare flops stay off the chains, and check_spares.tcl covers them.
+# Unused spare flops stay off the chains, and check_spares.tcl covers them.
 set spares 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -327,7 +385,9 @@ foreach inst [$block getInsts] {
     if {![string match SDF* $master] || [dict exists $chained $name]} {
         continue
     }
-    if {[matches $name $spare_flops]} {
+    if {[dict exists $used_flops $name]} {
+        fail "used spare flop $name ([dict get $used_flops $name]) is in no chain"
+    } elseif {[matches $name $spare_flops]} {
         incr spares
     } else {
         fail "$name is a scan flop in no chain"

@@ -5,7 +5,9 @@
 # Usage: ROOT=. ODB=build/monal_dfe/6_final.odb openroad -exit scripts/check_spares.tcl
 # SPARES_PLAN names the plan that placement wrote (3_1_spares.rpt), which
 # must equal the plan recomputed here. SPARES_USED names the list of spares
-# that a change uses, one cell a line with the input pins it keeps tied.
+# that a change uses, one cell a line as INSTANCE ROLE [PIN ...], where ROLE
+# is a lower-case word naming the cell's function in the change and the pins
+# are the inputs that it keeps on its tie net.
 # SPARES_BROKEN=missing|chain|untied|far|used_open breaks a copy in memory,
 # for the runs that must fail. Exits 1 on a failure.
 
@@ -310,8 +312,9 @@ if {[info exists ::env(SPARES_PLAN)] && $::env(SPARES_PLAN) ne ""} {
 # Used spares
 # ============================================================================
 
-# name -> input pins that stay tied
+# name -> input pins that stay tied, and name -> role
 set used [dict create]
+set used_roles [dict create]
 if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
     if {![file readable $::env(SPARES_USED)]} {
         fail "no used spare list $::env(SPARES_USED)"
@@ -319,12 +322,24 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
         set handle [open $::env(SPARES_USED)]
         foreach line [split [read $handle] \n] {
             set line [string trim [regsub {#.*} $line {}]]
-            if {$line ne ""} {
-                dict set used [lindex $line 0] [lrange $line 1 end]
+            if {$line eq ""} {
+                continue
+            }
+            lassign $line name role
+            if {![regexp {^[a-z][a-z0-9_]*$} $role]} {
+                fail "used spare list: '$line' has no role word after the cell name"
+            } elseif {[dict exists $used $name]} {
+                fail "used spare list: $name is listed twice"
+            } else {
+                dict set used $name [lrange $line 2 end]
+                dict set used_roles $name $role
             }
         }
         close $handle
         puts "used spares: [dict size $used] from $::env(SPARES_USED)"
+        dict for {name role} $used_roles {
+            puts [format "  %-20s %-18s tied: %s" $name $role [dict get $used $name]]
+        }
     }
 }
 
@@ -333,7 +348,15 @@ if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
 # ============================================================================
 
 set broken [expr {[info exists ::env(SPARES_BROKEN)] ? $::env(SPARES_BROKEN) : ""}]
-set first_group [lindex $plan 0 0]
+
+# The copies that break an unused spare take the first group with none used
+set first_group {}
+foreach entry $plan {
+    if {![llength [dict keys $used [lindex $entry 0]_*]]} {
+        set first_group [lindex $entry 0]
+        break
+    }
+}
 set registers [lmap inst [$block getInsts] {
     if {![matches [master_of $inst] $register_cells] || [string match spare_* [$inst getName]]} continue
     set inst
@@ -372,6 +395,9 @@ switch -- $broken {
         set nearest 1e9
         foreach entry $plan {
             set inst [$block findInst [lindex $entry 0]_ff0]
+            if {[dict exists $used [$inst getName]]} {
+                continue
+            }
             lassign [centre $inst] x y
             if {abs($x - $hx) + abs($y - $hy) < $nearest} {
                 set nearest [expr {abs($x - $hx) + abs($y - $hy)}]
@@ -419,22 +445,51 @@ switch -- $broken {
             [$inst getName] $tx $ty $best]
     }
     used_open {
-        # A spare buffer takes a functional net and drives nothing
-        set spare [$block findInst ${first_group}_buf0]
-        set source {}
-        foreach inst $registers {
-            set output [lindex [output_pins $inst] 0]
-            if {$output ne "" && [$output getNet] ne "NULL"} {
-                set source [$output getNet]
+        # With a list, the first listed gate loses its loads, or the first
+        # listed flop when no gate is used. Without one, a spare buffer
+        # takes a functional net and drives nothing.
+        set victim {}
+        foreach kind {gate flop} {
+            dict for {name pins} $used {
+                set inst [$block findInst $name]
+                if {$inst eq "NULL" || [string match *_[lindex $spare_tie 0] $name]} {
+                    continue
+                }
+                if {[string match SDF* [master_of $inst]] == ($kind eq "flop")} {
+                    set victim $inst
+                    break
+                }
+            }
+            if {$victim ne ""} {
                 break
             }
         }
-        edit_dont_touch [list $spare $first_tie] {
-            [$spare findITerm A] disconnect
-            [$spare findITerm A] connect $source
+        if {$victim ne ""} {
+            $victim setDoNotTouch 0
+            foreach output [output_pins $victim] {
+                if {[$output getNet] ne "NULL"} {
+                    [$output getNet] setDoNotTouch 0
+                    $output disconnect
+                }
+            }
+            puts "broken: used spare [$victim getName] ([dict get $used_roles [$victim getName]]), output open"
+        } else {
+            set spare [$block findInst ${first_group}_buf0]
+            set source {}
+            foreach inst $registers {
+                set output [lindex [output_pins $inst] 0]
+                if {$output ne "" && [$output getNet] ne "NULL"} {
+                    set source [$output getNet]
+                    break
+                }
+            }
+            edit_dont_touch [list $spare $first_tie] {
+                [$spare findITerm A] disconnect
+                [$spare findITerm A] connect $source
+            }
+            dict set used [$spare getName] {}
+            puts "broken: [$spare getName] used from [$source getName], output open"
         }
-        dict set used [$spare getName] {}
-        puts "broken: [$spare getName] used from [$source getName], output open"
     }
     default {
         fail "SPARES_BROKEN=$broken is not a known mode"
@@ -563,6 +618,15 @@ dict for {name group} $spare_cells {
             set pin [pin_name $iterm]
             if {$pin ni $kept && [dict get $net_of $pin] eq $tie_name} {
                 fail "used spare $name: $pin is tied but not listed"
+            } elseif {$pin ni $kept && [dict get $net_of $pin] eq ""} {
+                fail "used spare $name: $pin is open"
+            }
+        }
+        if {[string match SDF* [master_of $inst]]} {
+            foreach pin {CLK SE SI} {
+                if {$pin in $kept} {
+                    fail "used spare flop $name keeps $pin tied, so it is not a clocked scan flop"
+                }
             }
         }
         foreach iterm [output_pins $inst] {
@@ -607,19 +671,40 @@ dict for {name group} $spare_cells {
         continue
     }
     set si_net [[$inst findITerm SI] getNet]
+    set qn_net [[$inst findITerm QN] getNet]
+    set clock_net [[$inst findITerm CLK] getNet]
+
+    # A used flop is a functional one: clocked from a leaf and on a chain,
+    # whose domain and scan enable check_chains.tcl checks
+    if {[dict exists $used $name]} {
+        set source [expr {$si_net eq "NULL" ? "" : [chain_source $si_net]}]
+        set loads [expr {$qn_net eq "NULL" ? {} : [chain_loads $qn_net]}]
+        set clock_name [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+        if {$source eq ""} {
+            fail "used spare flop $name/SI does not come from a chain"
+        }
+        if {![llength $loads]} {
+            fail "used spare flop $name/QN drives no chain"
+        }
+        if {![dict exists $leaf_nets $clock_name]} {
+            fail "used spare flop $name/CLK is on no clock leaf net"
+        } else {
+            puts "used spare flop $name: CLK on $clock_name ([dict get $leaf_nets $clock_name]),\
+                SI from $source"
+        }
+        continue
+    }
+
     if {$si_net ne "NULL" && [set source [chain_source $si_net]] ne ""} {
         fail "$name/SI comes from the chain at $source"
     }
-    set qn_net [[$inst findITerm QN] getNet]
     if {$qn_net ne "NULL"} {
         foreach load [chain_loads $qn_net] {
             lassign $load kind target
             fail "$name/QN drives the chain at [expr {$kind eq "flop" ? [$target getName] : $target}]"
         }
     }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {![dict exists $used $name] && $clock_net ne "NULL" \
-            && [dict exists $leaf_nets [$clock_net getName]]} {
+    if {$clock_net ne "NULL" && [dict exists $leaf_nets [$clock_net getName]]} {
         fail "$name/CLK is on [$clock_net getName], a leaf of [dict get $leaf_nets [$clock_net getName]]"
     }
 }

@@ -6,7 +6,10 @@
 #        [OUT=dir] [THREADS=2] openroad -no_init -no_splash -exit scripts/clocking_report.tcl
 # Runs one timing session per mode and corner and prints one line per figure.
 # OUT takes the gate-free Liberty copies instead of the database's folder.
-# CLOCKING_BROKEN=1 disconnects the SE pin of one scan flop, and must fail.
+# SPARES_USED names the list of spares that a change uses (INSTANCE ROLE
+# [PIN ...] a line), whose flops are counted as functional registers.
+# CLOCKING_BROKEN=1 disconnects the SE pin of one scan flop, the first used
+# spare flop when there is a list, and must fail.
 
 proc fail {message} {
     puts "CLOCKING REPORT FAIL: $message"
@@ -94,13 +97,49 @@ read_liberty $macro_lib
 read_db $::env(ODB)
 read_spef $::env(SPEF)
 
-# Damage the capture session only, on the SE pin of the first scan flop by name
+# ============================================================================
+# Used spares
+# ============================================================================
+
+# Spare flops of the list, name -> role
+set used_flops [dict create]
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+    if {![file readable $::env(SPARES_USED)]} {
+        fail "no used spare list $::env(SPARES_USED)"
+    }
+    set handle [open $::env(SPARES_USED)]
+    foreach line [split [read $handle] \n] {
+        set line [string trim [regsub {#.*} $line {}]]
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name role
+        set inst [[ord::get_db_block] findInst $name]
+        if {![regexp {^[a-z][a-z0-9_]*$} $role]} {
+            fail "used spare list: '$line' has no role word after the cell name"
+        }
+        if {$inst eq "NULL"} {
+            fail "used spare $name is not in the design"
+        }
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            dict set used_flops $name $role
+        }
+    }
+    close $handle
+    puts "used spare flops: [dict size $used_flops] from $::env(SPARES_USED)"
+}
+
+# Damage the capture session only, on the SE pin of the first used spare
+# flop, or else of the first scan flop by name
 if {$broken && $mode eq "capture"} {
     set names [lsort [lmap inst [[ord::get_db_block] getInsts] {
         if {![string match SDF* [[$inst getMaster] getName]]} continue
         if {[string match spare_* [$inst getName]]} continue
         $inst getName
     }]]
+    if {[dict size $used_flops]} {
+        set names [dict keys $used_flops]
+    }
     set victim [[[ord::get_db_block] findInst [lindex $names 0]] findITerm SE]
     puts "CLOCKING_BROKEN: disconnecting [lindex $names 0]/SE"
     $victim disconnect
@@ -218,7 +257,7 @@ if {$mode eq "capture"} {
     # Spare flops have SE tied low until a change uses them
     set se_pins {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match spare_* [$inst getName]]} {
+        if {[string match spare_* [$inst getName]] && ![dict exists $used_flops [$inst getName]]} {
             continue
         }
         if {[$inst findITerm SE] ne "NULL"} {
@@ -252,6 +291,11 @@ if {$mode eq "capture"} {
     }
     set reach [ps [expr {$last - $port_time}]]
     figure scan_en_last_se $reach "$last_pin, [llength $se_pins] SE pins"
+    dict for {name role} $used_flops {
+        set time [latest_arrival [find_pin $name/SE] scan_clk]
+        puts [format "used spare flop %s (%s): scan_en reaches SE %.1f ps after the port" \
+            $name $role [ps [expr {$time - $port_time}]]]
+    }
 
     # The first OCC pulse leaves 19 to 21 clk_mod periods after scan_en falls.
     set first_pulse [expr {19 * [clock_period clk_mod]}]
@@ -296,6 +340,21 @@ if {$mode eq "func"} {
     figure hclk_first_sink $first "[llength $times] register clock pins"
     figure hclk_last_sink $latest
     figure hclk_skew [expr {$latest - $first}]
+
+    # Each used spare flop is a register of one functional clock
+    dict for {name role} $used_flops {
+        set clocks {}
+        foreach clock {clk_mod clk_dsp hclk} {
+            set registers [lmap cell [all_registers -clock $clock] {get_full_name $cell}]
+            if {$name in $registers} {
+                lappend clocks $clock
+            }
+        }
+        if {[llength $clocks] != 1} {
+            fail "used spare flop $name ($role) is a register of {$clocks}, not of one functional clock"
+        }
+        puts "used spare flop $name ($role): register of $clocks"
+    }
 
     # Mean arrival, midway between early and late, as the SDC takes it
     foreach clock {clk_mod clk_dsp hclk} {

@@ -2,13 +2,19 @@
 # ----------------------------------------------------------------------------
 # own_checks.sh : project checks on the final database
 # ----------------------------------------------------------------------------
-# Usage: BUILD=build/monal_dfe scripts/own_checks.sh [OUT]
+# Usage: BUILD=build/monal_dfe [SPARES_USED=list] [BASE_BUILD=dir] scripts/own_checks.sh [OUT]
 # Runs every check in turn, writes OUT/summary.txt and exits 1 if any fails.
+# SPARES_USED names a change's list of used spares (INSTANCE ROLE [PIN ...]
+# a line), which the spare, chain, shift and clocking checks all read.
+# BASE_BUILD names the build that holds the tree stage and the spare plan,
+# when BUILD holds a metal-only change's final stage only.
 set -uo pipefail
+used=${SPARES_USED:+$(realpath -m "$SPARES_USED")}
 cd "$(dirname "$0")/.."
 
 export ROOT=$PWD
 build=$(realpath "${BUILD:-build/monal_dfe}")
+base=$(realpath "${BASE_BUILD:-$build}")
 out=$(realpath -m "${1:-$build/own_checks}")
 openroad="openroad -no_init -no_splash -exit"
 mkdir -p "$out"
@@ -45,9 +51,9 @@ check_fails() {
         | tee -a "$out/summary.txt"
 }
 
-for file in 4_cts.odb 6_final.odb 6_final.v reports/3_1_spares.rpt; do
-    if [ ! -f "$build/$file" ]; then
-        echo "missing $build/$file" | tee -a "$out/summary.txt"
+for file in $base/4_cts.odb $build/6_final.odb $build/6_final.v $base/reports/3_1_spares.rpt; do
+    if [ ! -f "$file" ]; then
+        echo "missing $file" | tee -a "$out/summary.txt"
         exit 1
     fi
 done
@@ -58,18 +64,24 @@ done
 
 check clocks                  env ODB=$build/6_final.odb $openroad scripts/clock_report.tcl
 check floorplan               env ODB=$build/6_final.odb $openroad scripts/check_floorplan.tcl
-check chains                  env ODB=$build/6_final.odb $openroad scripts/check_chains.tcl
-check_fails chains_broken_tail env ODB=$build/6_final.odb CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
-check_fails chains_offchain   env ODB=$build/6_final.odb CHAINS_BROKEN=offchain $openroad scripts/check_chains.tcl
-check_fails chains_spare      env ODB=$build/6_final.odb CHAINS_BROKEN=spare $openroad scripts/check_chains.tcl
 
-# Spare groups after the tree and at the end; SPARES_USED names the spares
-# that a change uses
-spares="SPARES_PLAN=$build/reports/3_1_spares.rpt SPARES_USED=${SPARES_USED:-}"
-check spares_cts              env ODB=$build/4_cts.odb $spares $openroad scripts/check_spares.tcl
-check spares                  env ODB=$build/6_final.odb $spares $openroad scripts/check_spares.tcl
+# Chains, with the used spare flops as functional ones
+chains="ODB=$build/6_final.odb SPARES_USED=$used"
+check chains                  env $chains $openroad scripts/check_chains.tcl
+check_fails chains_broken_tail env $chains CHAINS_BROKEN=tail $openroad scripts/check_chains.tcl
+check_fails chains_offchain   env $chains CHAINS_BROKEN=offchain $openroad scripts/check_chains.tcl
+check_fails chains_spare      env $chains CHAINS_BROKEN=spare $openroad scripts/check_chains.tcl
+if [ -n "$used" ]; then
+    check_fails chains_used_off env $chains CHAINS_BROKEN=used_off $openroad scripts/check_chains.tcl
+fi
+
+# Spare groups after the tree and at the end. A change uses spares on the
+# final database only, so the tree stage is held to the unused rules.
+plan=SPARES_PLAN=$base/reports/3_1_spares.rpt
+check spares_cts              env ODB=$base/4_cts.odb $plan SPARES_USED= $openroad scripts/check_spares.tcl
+check spares                  env ODB=$build/6_final.odb $plan SPARES_USED=$used $openroad scripts/check_spares.tcl
 for mode in missing chain untied far used_open; do
-    check_fails spares_$mode  env ODB=$build/6_final.odb $spares SPARES_BROKEN=$mode \
+    check_fails spares_$mode  env ODB=$build/6_final.odb $plan SPARES_USED=$used SPARES_BROKEN=$mode \
         $openroad scripts/check_spares.tcl
 done
 check fifo                    env BUILD=$build OUT=$out $openroad scripts/fifo_report.tcl
@@ -77,16 +89,23 @@ check_fails fifo_broken       env BUILD=$build OUT=$out FIFO_BROKEN=1 $openroad 
 check ports_ss                env BUILD=$build OUT=$out CORNER=SS $openroad scripts/port_report.tcl
 check ports_ff                env BUILD=$build OUT=$out CORNER=FF $openroad scripts/port_report.tcl
 check_fails ports_broken      env BUILD=$build OUT=$out CORNER=SS PORTS_BROKEN=1 $openroad scripts/port_report.tcl
+clocking="ODB=$build/6_final.odb SPEF=$build/6_final.spef OUT=$out SPARES_USED=$used"
+check clocking                env $clocking $openroad scripts/clocking_report.tcl
+check_fails clocking_broken   env $clocking CLOCKING_BROKEN=1 $openroad scripts/clocking_report.tcl
 
 # ============================================================================
 # Simulation
 # ============================================================================
 
-check shift_sim               scripts/shift_sim/run.py --out "$out/shift_sim" "$build/6_final.v"
-check_fails shift_sim_swap    scripts/shift_sim/run.py --out "$out/shift_sim" --broken swap "$build/6_final.v"
-check_fails shift_sim_tie     scripts/shift_sim/run.py --out "$out/shift_sim" --broken tie "$build/6_final.v"
-check_fails shift_sim_offchain scripts/shift_sim/run.py --out "$out/shift_sim" --broken offchain "$build/6_final.v"
-check_fails shift_sim_spare   scripts/shift_sim/run.py --out "$out/shift_sim" --broken spare "$build/6_final.v"
+shift="scripts/shift_sim/run.py --out $out/shift_sim ${used:+--used $used}"
+check shift_sim               $shift "$build/6_final.v"
+check_fails shift_sim_swap    $shift --broken swap "$build/6_final.v"
+check_fails shift_sim_tie     $shift --broken tie "$build/6_final.v"
+check_fails shift_sim_offchain $shift --broken offchain "$build/6_final.v"
+check_fails shift_sim_spare   $shift --broken spare "$build/6_final.v"
+if [ -n "$used" ]; then
+    check_fails shift_sim_used_off $shift --broken used_off "$build/6_final.v"
+fi
 check xcheck                  scripts/xcheck/run.py --out "$out/xcheck"
 check_fails xcheck_broken     scripts/xcheck/run.py --out "$out/xcheck" --broken
 check xcheck_netlist          scripts/xcheck/run.py --out "$out/xcheck" "$build/6_final.v"

@@ -29,11 +29,29 @@ MARGIN = 128
 PASS_CELLS = ("BUF", "HB", "INV", "CKINVDC")
 SPARE_FLOP = re.compile(r"^spare_g\d+_ff\d+$")
 INVERTING = ("INV", "CKINVDC")
+ROLE = re.compile(r"^[a-z][a-z0-9_]*$")
 
 
 def fail(text):
     print("SHIFT SIM FAIL: " + text)
     sys.exit(1)
+
+
+# One spare a line, INSTANCE ROLE [PIN ...], with '#' comments. Returns the
+# role of each listed cell.
+def read_used(path):
+    roles = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#", 1)[0].split()
+            if not fields:
+                continue
+            if len(fields) < 2 or not ROLE.match(fields[1]):
+                fail("used spare list %s: '%s' has no role word after the cell name" % (path, " ".join(fields)))
+            if fields[0] in roles:
+                fail("used spare list %s: %s is listed twice" % (path, fields[0]))
+            roles[fields[0]] = fields[1]
+    return roles
 
 
 # ============================================================================
@@ -107,8 +125,9 @@ class Netlist:
 
 
 # Walks each chain from scan_in to scan_out. Returns, per chain, the flops
-# passed, the inversions and any fault, and the scan flops left out.
-def trace_chains(netlist):
+# passed, the inversions and any fault, and the scan flops left out. A used
+# spare flop is a functional one.
+def trace_chains(netlist, used):
     chains = []
     owner = {}
     for chain in range(CHAINS):
@@ -130,8 +149,8 @@ def trace_chains(netlist):
             if target in owner:
                 fault = "%s is already in chain %d" % (target, owner[target])
                 break
-            if SPARE_FLOP.match(target) and fault is None:
-                fault = "spare flop %s is in the chain" % target
+            if SPARE_FLOP.match(target) and target not in used and fault is None:
+                fault = "spare flop %s is in the chain and not listed as used" % target
             owner[target] = chain
             flops.append(target)
             inversions += 1
@@ -140,8 +159,9 @@ def trace_chains(netlist):
                 fault = "%s drives nothing" % target
                 break
         chains.append({"flops": flops, "inversions": inversions, "fault": fault})
-    # Spare flops stay off the chains
-    missing = [name for name in netlist.scan_flops() if name not in owner and not SPARE_FLOP.match(name)]
+    # Unused spare flops stay off the chains
+    missing = [name for name in netlist.scan_flops()
+               if name not in owner and (name in used or not SPARE_FLOP.match(name))]
     return chains, missing
 
 
@@ -162,8 +182,10 @@ def pin_span(netlist, text, instance, pin):
 # swap:     the middle flops of chains 0 and 4 exchange their SI nets.
 # tie:      the middle flop of chain 3 takes its SI from a constant.
 # offchain: the middle flop of chain 2 is bypassed and its SI tied.
-# spare:    the first spare flop goes after the middle flop of chain 4.
-def break_netlist(netlist, chains, variant):
+# spare:    the first unused spare flop goes after the middle flop of chain 4.
+# used_off: the first used spare flop leaves its chain for its tie net, and
+#           the flop after it takes its SI net.
+def break_netlist(netlist, chains, variant, used):
     middle = lambda chain: chains[chain]["flops"][len(chains[chain]["flops"]) // 2]
     after = lambda chain: chains[chain]["flops"][len(chains[chain]["flops"]) // 2 + 1]
     token = lambda instance, pin: pin_span(netlist, netlist.text, instance, pin)[2]
@@ -174,8 +196,19 @@ def break_netlist(netlist, chains, variant):
         edits = [(middle(3), "SI", "1'b0")]
     elif variant == "offchain":
         edits = [(after(2), "SI", token(middle(2), "SI")), (middle(2), "SI", "1'b0")]
+    elif variant == "used_off":
+        places = [(entry["flops"], index) for entry in chains
+                  for index, name in enumerate(entry["flops"]) if name in used]
+        if not places:
+            fail("no used spare flop in a chain to take off")
+        flops, index = places[0]
+        if index + 1 == len(flops):
+            fail("%s ends its chain" % flops[index])
+        tie = token(re.sub(r"_ff\d+$", "_tie", flops[index]), "L") or "1'b0"
+        edits = [(flops[index + 1], "SI", token(flops[index], "SI")), (flops[index], "SI", tie),
+                 (flops[index], "QN", "")]
     else:
-        spares = sorted(name for name in netlist.scan_flops() if SPARE_FLOP.match(name))
+        spares = sorted(name for name in netlist.scan_flops() if SPARE_FLOP.match(name) and name not in used)
         if not spares:
             fail("no spare flop to stitch")
         edits = [(spares[0], "SI", token(middle(4), "QN")), (spares[0], "QN", "spare_chain_net"),
@@ -286,7 +319,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist", nargs="?", default=os.environ.get("NETLIST"))
     parser.add_argument("--out", default=os.environ.get("SHIFT_SIM_OUT", os.path.join(ROOT, "build/shift_sim")))
-    parser.add_argument("--broken", choices=["swap", "tie", "offchain", "spare"])
+    parser.add_argument("--broken", choices=["swap", "tie", "offchain", "spare", "used_off"])
+    parser.add_argument("--used", help="list of used spares, INSTANCE ROLE [PIN ...] a line")
     parser.add_argument("--seed", type=int, default=1)
     args = parser.parse_args()
 
@@ -313,25 +347,41 @@ def main():
         netlist = Netlist(handle.read())
     print("netlist: %s, %d instances, %d scan flops" % (netlist_path, len(netlist.instances), len(netlist.scan_flops())))
 
+    # Used spares, of which only the flops matter here
+    used = {}
+    if args.used:
+        roles = read_used(args.used)
+        for name in roles:
+            if name not in netlist.instances:
+                fail("used spare %s is not in the netlist" % name)
+        used = {name: role for name, role in roles.items() if netlist.instances[name][0].startswith("SDF")}
+        print("used spares: %d from %s, %d of them flops" % (len(roles), args.used, len(used)))
+
     if args.broken:
-        chains, _ = trace_chains(netlist)
+        chains, _ = trace_chains(netlist, used)
         if any(chain["fault"] for chain in chains):
             fail("the netlist to break has a faulty chain already")
-        text = break_netlist(netlist, chains, args.broken)
+        text = break_netlist(netlist, chains, args.broken, used)
         broken_path = os.path.join(out, "monal_dfe_broken_%s.v" % args.broken)
         with open(broken_path, "w") as handle:
             handle.write(text)
         netlist = Netlist(text)
 
     # Structural trace
-    chains, missing = trace_chains(netlist)
+    chains, missing = trace_chains(netlist, used)
     failures = []
     for chain, entry in enumerate(chains):
         if entry["fault"]:
             failures.append("chain %d: %s" % (chain, entry["fault"]))
+        for index, name in enumerate(entry["flops"]):
+            if name in used:
+                print("used spare flop %s (%s): chain %d, place %d" % (name, used[name], chain, index + 1))
+    for name in missing:
+        if name in used:
+            failures.append("used spare flop %s (%s) is in no chain" % (name, used[name]))
     if missing:
         failures.append("%d scan flops are in no chain, first %s" % (len(missing), missing[0]))
-    spares = sum(1 for name in netlist.scan_flops() if SPARE_FLOP.match(name))
+    spares = sum(1 for name in netlist.scan_flops() if SPARE_FLOP.match(name) and name not in used)
     print("spare flops skipped: %d" % spares)
 
     # Shift
