@@ -1,0 +1,13 @@
+The clear ignores the direction, so a STATUS read with hwdata[2] high in its data phase clears the flag.
+
+--- a/rtl/dfe_ahb_regs.v
++++ b/rtl/dfe_ahb_regs.v
+@@ -453,7 +453,7 @@
+   wire bus_error_clear;
+ 
+   assign bus_error_set   = fail | (state == ERROR_FIRST);
+-  assign bus_error_clear = (state == FIRST) & size_ok & write & select_status & ahb_hwdata[2];
++  assign bus_error_clear = (state == FIRST) & size_ok & select_status & ahb_hwdata[2];
+ 
+   always @(posedge clk) begin
+     if (!hresetn)
