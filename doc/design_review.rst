@@ -502,10 +502,10 @@ covers each. Run 14 is the change.
      - Bench run ``test=bus_error``: a byte write of 0x4 to STATUS after an
        ERROR leaves the flag at 1, and an unselected write of 0x4 at an
        address ending in 0x00C while the flag is 1 clears nothing.
-       Hand-made mutants that drop each qualifying term of the clear. The
-       size term and the set priority each keep a wrong-size write from
-       clearing, so dropping one of them alone changes no port, and the two
-       are also dropped together.
+       Hand-made mutants that drop each qualifying term of the clear. A
+       wrong-size write sets the flag on its failing edge and again on the
+       next, so dropping the size term or reversing the priority, alone or
+       together, changes nothing at the ports, and no mutant covers them.
    * - 37
      - ahb_hrdata has no enable flop in ASAP7, so its hold selection is in
        its D logic. The flag ORed with the STATUS select at the D pin of
