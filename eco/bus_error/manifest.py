@@ -23,7 +23,12 @@ design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 design["bench"]["inc"] = [moved(path) for path in design["bench"]["inc"]]
 design["model"] = moved(design["model"])
 
-# The patched bench's own runs
-design["bench"]["plusargs"] += ["+test=bus_error", "+test=bus_error_resets"]
+# Signoff takes at most twelve bench runs, and release 2.0 already has
+# twelve. The patched bench runs the IQ_SWAP reset sequence as the second
+# part of iq_swap and the BUS_ERROR reset sequence as the second part of
+# bus_error, so iq_swap_resets is dropped and bus_error is the only run added.
+plusargs = design["bench"]["plusargs"]
+plusargs.remove("+test=iq_swap_resets")
+plusargs.append("+test=bus_error")
 json.dump(design, sys.stdout, indent=2)
 print()

@@ -138,7 +138,7 @@ index 4bcc5da..4720790 100644
                         dsp ? "rst_dsp_n" : "rst_mod_n"));
        if (n == 0 && !value[domain_bit])
 diff --git a/tb/test_sequences.svh b/tb/test_sequences.svh
-index e91b3de..755a46d 100644
+index e91b3de..9b83f77 100644
 --- a/tb/test_sequences.svh
 +++ b/tb/test_sequences.svh
 @@ -135,7 +135,7 @@
@@ -184,7 +184,16 @@ index e91b3de..755a46d 100644
    task automatic pulse_ahb_reset(int cycles);
      set_ahb_reset(1'b0);
      repeat (cycles - 1) @(posedge hclk);
-@@ -1221,6 +1228,485 @@
+@@ -1150,7 +1157,7 @@
+   endtask
+ 
+   // --------------------------------------------------------------------------
+-  // Run: IQ_SWAP through each reset
++  // Run iq_swap, second part: IQ_SWAP through each reset
+   // --------------------------------------------------------------------------
+ 
+   localparam real SLOW_AHB_PERIOD = 10.0;
+@@ -1221,19 +1228,511 @@
      finish(80);
    endtask
  
@@ -481,7 +490,7 @@ index e91b3de..755a46d 100644
 +  endtask
 +
 +  // --------------------------------------------------------------------------
-+  // Run: STATUS BUS_ERROR through each reset
++  // Run bus_error, second part: STATUS BUS_ERROR through each reset
 +  // --------------------------------------------------------------------------
 +
 +  // Reads while the reset of one domain falls. Those of the domain in reset
@@ -670,10 +679,67 @@ index e91b3de..755a46d 100644
    // --------------------------------------------------------------------------
    // End of a run
    // --------------------------------------------------------------------------
-@@ -1312,10 +1798,22 @@
-       test_iq_swap_resets();
-   end
  
++  // Runs of two parts, and the exact outputs counted before the second
++  bit first_part_done = 1'b0;
++  int part_exact_start = 0;
++
++  function automatic bit two_parts(string name);
++    return name == "iq_swap" || name == "bus_error";
++  endfunction
++
+   task automatic finish(int minimum_exact);
+     if (test_mode)
+       scan_cycles(4);
+     else
+       ahb_idle(4);
+-    if (exact_count < minimum_exact)
+-      fail($sformatf("%0d exact outputs, at least %0d expected", exact_count, minimum_exact));
++    if (exact_count - part_exact_start < minimum_exact)
++      fail($sformatf("%0d exact outputs, at least %0d expected", exact_count - part_exact_start,
++                     minimum_exact));
+     $display("outputs %0d, exact %0d, alignments %0d, phase %0d", output_count, exact_count,
+              search_count, epoch_phase);
++    if (two_parts(test_name) && !first_part_done) begin
++      first_part_done = 1'b1;
++      return;
++    end
+     if (error_count == 0)
+       $display("BENCH PASS");
+     else
+@@ -1241,6 +1740,20 @@
+     $finish;
+   endtask
+ 
++  // All three resets fall, so that the second part starts from the state
++  // that a run starts in. The bench's own views follow each reset as they
++  // do in mid-traffic.
++  task automatic restart();
++    output_watch(0);
++    set_ahb_reset(1'b0);
++    set_dsp_reset(1'b0);
++    set_mod_reset(1'b0);
++    repeat (20) @(posedge hclk);
++    #(AHB_SKEW);
++    part_exact_start = exact_count;
++    $display("second part from all three resets at %0.3f ns", $realtime);
++  endtask
++
+   // --------------------------------------------------------------------------
+   // Dispatch and watchdog
+   // --------------------------------------------------------------------------
+@@ -1308,14 +1821,32 @@
+ 
+   initial begin
+     wait (run_started);
+-    if (test_name == "iq_swap_resets")
++    if (test_name == "iq_swap") begin
++      wait (first_part_done);
++      restart();
+       test_iq_swap_resets();
++    end
++  end
++
 +  initial begin
 +    wait (run_started);
 +    if (test_name == "bus_error")
@@ -682,15 +748,18 @@ index e91b3de..755a46d 100644
 +
 +  initial begin
 +    wait (run_started);
-+    if (test_name == "bus_error_resets")
++    if (test_name == "bus_error") begin
++      wait (first_part_done);
++      restart();
 +      test_bus_error_resets();
-+  end
-+
++    end
+   end
+ 
    function automatic bit run_known(string name);
      case (name)
        "workload", "coef", "image", "resets", "coef_reset", "back_to_back", "backlog", "scan_capture",
 -      "iq_swap", "iq_swap_resets":
-+      "iq_swap", "iq_swap_resets", "bus_error", "bus_error_resets":
++      "iq_swap", "bus_error":
          return 1'b1;
        default:
          return 1'b0;

@@ -2,7 +2,7 @@
 # ----------------------------------------------------------------------------
 # run.sh : hand-made mutants of the BUS_ERROR logic
 # ----------------------------------------------------------------------------
-# Usage: eco/iq_swap/mutants/run.sh SOURCE [PATCH ...]
+# Usage: eco/bus_error/mutants/run.sh SOURCE [PATCH ...]
 # SOURCE is the patched copy (make bus-error-source). With no patch named,
 # every patch here is run. The exit status is 1 when the unmutated copy fails
 # or a mutant survives. OUT sets the work folder and THREADS the number of
@@ -26,7 +26,7 @@ cd "$root"
 # The runs that judge a mutant, one a line, stopping at the first that
 # catches it
 runs="+test=bus_error
-+test=bus_error_resets
++test=iq_swap
 +test=back_to_back +seed=1"
 
 rm -rf "$out"
