@@ -55,21 +55,23 @@ BE_ECO     := flow/monal_dfe/eco.tcl
 BE_MODES   := func shift capture
 
 # Spares named in the used list are wired to existing nets by query
-$(BE_BUILD)/be_1_edit.odb: $(BUILD)/6_final.odb $(SPARE_LIST) $(BE_DIR)/edit.tcl $(BE_DIR)/used_spares.txt
+$(BE_BUILD)/be_1_edit.odb: $(BUILD)/6_final.odb $(SPARE_LIST) $(BE_DIR)/edit.tcl $(BE_DIR)/wires.tcl $(BE_DIR)/used_spares.txt
 	@mkdir -p $(BE_BUILD)/logs
 	BASE=$(BUILD) $(BE_RUN) $(BE_BUILD)/logs/be_1_edit.log $(OPENROAD) $(BE_DIR)/edit.tcl
 
-# The edit's nets are routed in a scratch session that holds every other
-# wire, and their routing is spliced into the edit's DEF, from which the
-# routed database is read
-$(BE_BUILD)/be_2_scratch.def: $(BE_BUILD)/be_1_edit.odb $(BE_DIR)/route.tcl
-	$(BE_RUN) $(BE_BUILD)/logs/be_2_scratch.log $(OPENROAD) $(BE_DIR)/route.tcl
+# The wiring to the pins that the edit took off a net is cut from the
+# edit's DEF. The edit's nets are then routed in a scratch session that
+# holds every other wire, and their routing is spliced into the trimmed DEF,
+# from which the routed database is read
+$(BE_BUILD)/be_1_trim.def: $(BE_BUILD)/be_1_edit.odb $(BE_DIR)/trim.py
+	$(BE_DIR)/trim.py $(BE_BUILD)/be_1_edit.def $(BE_BUILD)/be_1_edit_pins.txt $@ $(BE_BUILD)/reports/be_1_trim.rpt \
+	    $(BE_BUILD)/be_1_patches.txt
 
-$(BE_BUILD)/be_2_route.def: $(BE_BUILD)/be_2_scratch.def $(BE_DIR)/splice.py
-	$(BE_DIR)/splice.py $(BE_BUILD)/be_1_edit.def $< $(BE_BUILD)/be_1_edit_nets.txt $@
-
-$(BE_BUILD)/be_2_route.odb: $(BE_BUILD)/be_2_route.def $(BE_DIR)/import.tcl
-	$(BE_RUN) $(BE_BUILD)/logs/be_2_import.log $(OPENROAD) $(BE_DIR)/import.tcl
+$(BE_BUILD)/be_2_route.odb: $(BE_BUILD)/be_1_trim.def $(BE_DIR)/route.sh $(BE_DIR)/route.tcl $(BE_DIR)/splice.py \
+        $(BE_DIR)/import.tcl $(BE_DIR)/wires.tcl
+	BUILD=$(BE_BUILD) $(BE_DIR)/route.sh > $(BE_BUILD)/logs/be_2_route.log 2>&1 || \
+	    { cat $(BE_BUILD)/logs/be_2_route.log; exit 1; }
+	cat $(BE_BUILD)/logs/be_2_route.log
 
 # Extraction and timing in every mode, before any hold fix
 $(BE_BUILD)/be_2_route.spef: $(BE_BUILD)/be_2_route.odb
@@ -138,5 +140,23 @@ bus-error-signoff: bus-error
 	exit $$status
 
 bus-error-checks:
-	BUILD=$(BE_BUILD) SPARES_USED=$(ROOT)/$(BE_DIR)/used_spares.txt scripts/own_checks.sh $(BE_BUILD)/own_checks
+	BUILD=$(BE_BUILD) BASE_BUILD=$(BUILD) SPARES_USED=$(ROOT)/$(BE_DIR)/used_spares.txt \
+	    scripts/own_checks.sh $(BE_BUILD)/own_checks
 	scripts/lef_compare.py $(BUILD)/6_final.lef $(BE_BUILD)/6_final.lef
+
+# The GUI draws the highlights, offscreen
+$(BE_BUILD)/reports/6_final_spares.png: $(BE_BUILD)/6_final.odb $(BE_DIR)/picture.tcl $(BE_DIR)/used_spares.txt
+	SPARES_USED=$(BE_DIR)/used_spares.txt QT_QPA_PLATFORM=offscreen \
+	    $(BE_RUN) $(BE_BUILD)/logs/6_picture.log openroad -no_init -no_splash -gui -exit $(BE_DIR)/picture.tcl
+
+bus-error: $(BE_BUILD)/reports/6_final_spares.png
+
+# The flag's new paths at SS and FF in every mode
+$(BE_BUILD)/reports/be_paths_%.rpt: $(BE_BUILD)/6_final.odb $(BE_DIR)/paths.tcl
+	PATHS_MODE=$* $(BE_RUN) $(BE_BUILD)/logs/be_paths_$*.log $(OPENROAD) $(BE_DIR)/paths.tcl
+
+$(BE_BUILD)/reports/be_paths.rpt: $(foreach mode,$(BE_MODES),$(BE_BUILD)/reports/be_paths_$(mode).rpt)
+	awk 'NR == 1 || $$1 != "mode"' $^ > $@
+	cat $@
+
+bus-error: $(BE_BUILD)/reports/be_paths.rpt

@@ -3,6 +3,7 @@
 # ----------------------------------------------------------------------------
 
 source $::env(ROOT)/flow/lib/open.tcl
+source $root/eco/bus_error/wires.tcl
 
 set base    $::env(BASE)
 set reports $build/reports
@@ -205,34 +206,6 @@ proc spare {role} {
 # The flag goes between two hclk flops of the slave that are linked on the
 # chain, the pair nearest the spare flop. The link net is rerouted, so it
 # must lie on M1 to M3 only.
-proc wire_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $layers
-    }
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set paths [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
-        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
-    while {1} {
-        set opcode [$decoder next]
-        if {$opcode == $odb::dbWireDecoder_END_DECODE} {
-            break
-        }
-        if {$opcode in $paths} {
-            lappend layers [[$decoder getLayer] getName]
-        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-            set via [$decoder getTechVia]
-            lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-            set via [$decoder getVia]
-            lappend layers [[$via getBottomLayer] getName] [[$via getTopLayer] getName]
-        }
-    }
-    return [lsort -unique $layers]
-}
-
 proc low_layers_only {net} {
     foreach layer [wire_layers $net] {
         if {$layer ni {M1 M2 M3}} {
@@ -331,13 +304,20 @@ proc connect {inst pin net} {
     }
 }
 
+# Pins not named stay on the tie net only where listed as kept tied
 set used {}
-proc use {role function pins} {
+proc use {role function pins {tied {}}} {
     set inst [spare $role]
     foreach {pin net} $pins {
         connect $inst $pin $net
     }
-    lappend ::used [list [$inst getName] $function]
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm isInputSignal] && [$iterm getNet] eq $::tie_net && $pin ni $tied} {
+            error "edit: [$inst getName]/$pin is left tied but not listed"
+        }
+    }
+    lappend ::used [list [$inst getName] $function {*}$tied]
     return $inst
 }
 
@@ -350,6 +330,8 @@ set keep_flag      [new_net u_regs.bus_error_keep]
 set flag_next      [new_net u_regs.bus_error_next]
 set flag_n         [new_net u_regs.bus_error_n]
 set flag           [new_net u_regs.bus_error]
+set status         [new_net u_regs.bus_error_status_select]
+set load           [new_net u_regs.bus_error_read_load]
 set read_status    [new_net u_regs.bus_error_read_select]
 set read_d_flag    [new_net u_regs.ahb_hrdata_2_d]
 
@@ -367,9 +349,21 @@ use ao0   flag_next        [list A1 $hresp_next A2 $hresp_next B1 $keep_flag B2 
 use ff0   bus_error        [list CLK $clock_leaf D $flag_next SE $scan_enable SI $link_net QN $flag_n]
 connect $link_to SI $flag_n
 
-# Read: ahb_hrdata[2] takes the flag on the read load of STATUS. hold_n is
-# low on every cycle that loads a read value, and STATUS read 0 in bit 2.
-use aoi0  read_select      [list A1 $hold_n A2 $hold_n B1 $status_n B2 $status_n Y $read_status]
+# Read: ahb_hrdata[2] takes the flag on the read load of STATUS. The load
+# condition is low on hold_n, the NAND of two base nets, which the AO22s
+# take again as an AND with their B pair kept tied. STATUS read 0 in bit 2.
+set load_driver [[driver_of $hold_n] getInst]
+set load_a      [pin_net $load_driver A]
+set load_b      [pin_net $load_driver B]
+if {[$load_a getName] ne "u_regs._708_" || [$load_b getName] ne "u_regs._726_"} {
+    error "edit: [$hold_n getName] is not the NAND of u_regs._708_ and u_regs._726_"
+}
+base_net u_regs._708_ AO21x*_ASAP7_75t_*
+base_net u_regs._726_ INVx*_ASAP7_75t_*
+
+use inv1  status_true      [list A $status_n Y $status]
+use ao2   load_true        [list A1 $load_a A2 $load_b Y $load] {B1 B2}
+use ao3   read_select      [list A1 $status A2 $load Y $read_status] {B1 B2}
 use inv0  flag_true        [list A $flag_n Y $flag]
 use ao1   read_data        [list A1 $read_status A2 $flag B1 $read_d B2 $read_d Y $read_d_flag]
 connect $read_flop D $read_d_flag
@@ -378,30 +372,19 @@ connect $read_flop D $read_d_flag
 # Used spares
 # ============================================================================
 
-# The committed list must name exactly the spares used here, with no pin
-# kept tied.
+# The committed list must name exactly the spares used here, with the
+# pins that each keeps tied
 set listed {}
 set handle [open $used_list]
 while {[gets $handle line] >= 0} {
     if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
         continue
     }
-    lappend listed [lrange $line 0 1]
-    if {[llength $line] > 2} {
-        error "edit: $used_list keeps pins tied on [lindex $line 0], which the edit does not"
-    }
+    lappend listed [list {*}$line]
 }
 close $handle
 if {[lsort $listed] ne [lsort $used]} {
     error "edit: $used_list differs from the spares used:\n[join [lsort $used] \n]"
-}
-foreach entry $used {
-    set inst [base_inst [lindex $entry 0]]
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] eq $tie_net} {
-            error "edit: [$inst getName]/[[$iterm getMTerm] getName] is still tied"
-        }
-    }
 }
 
 # ============================================================================
@@ -409,9 +392,21 @@ foreach entry $used {
 # ============================================================================
 
 # A net that only gained pins keeps its wiring and gains a branch. A net
-# that lost a pin is rerouted whole, so its wiring must be on M1 to M3. New
-# nets have no wiring yet.
+# that lost pins keeps the wiring that joins its other pins, which
+# eco/bus_error/trim.py cuts from the DEF, and gains a branch if it gained
+# pins too. New nets have no wiring yet.
+proc pin_shapes {name state iterm} {
+    set shapes {}
+    foreach pair [$iterm getGeometries] {
+        lassign $pair layer box
+        lappend shapes [list $name $state "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+            [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return $shapes
+}
+
 set plan {}
+set pin_boxes {}
 dict for {name before} $pins_before {
     set net [$block findNet $name]
     set after [pins_of $net]
@@ -431,22 +426,39 @@ dict for {name before} $pins_before {
     if {![llength $before]} {
         lappend plan [list new $name {} $gained]
     } elseif {[llength $lost]} {
-        if {![low_layers_only $net]} {
-            error "edit: $name loses [join $lost {, }] but is wired on [join $layers {, }]"
+        lappend plan [list trim $name $layers $gained]
+        foreach iterm [$net getITerms] {
+            if {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" in $before} {
+                lappend pin_boxes {*}[pin_shapes $name kept $iterm]
+            }
         }
-        lappend plan [list reroute $name $layers $gained]
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        foreach pin $lost {
+            lassign [split $pin /] inst_name pin_name
+            lappend pin_boxes {*}[pin_shapes $name lost [[$block findInst $inst_name] findITerm $pin_name]]
         }
     } else {
         lappend plan [list branch $name $layers $gained]
     }
 }
 
+set handle [open $build/be_1_edit_pins.txt w]
+puts $handle "# Generated by eco/bus_error/edit.tcl: net, kept or lost, pin, layer, shape in DEF units"
+foreach entry $pin_boxes {
+    puts $handle [join $entry " "]
+}
+close $handle
+
+# One line a net: kind, name, base layers and gained pins, lists joined by
+# commas and '-' for none
+proc joined {items} {
+    return [expr {[llength $items] ? [join $items ,] : "-"}]
+}
+
 set handle [open $build/be_1_edit_nets.txt w]
 puts $handle "# Generated by eco/bus_error/edit.tcl: kind, net, base layers, gained pins"
 foreach entry [lsort -index 1 $plan] {
-    puts $handle $entry
+    lassign $entry kind name layers gained
+    puts $handle "$kind $name [joined $layers] [joined $gained]"
 }
 close $handle
 

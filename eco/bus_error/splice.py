@@ -36,6 +36,7 @@ def main():
     parser.add_argument("edit_def")
     parser.add_argument("scratch_def")
     parser.add_argument("plan")
+    parser.add_argument("window")
     parser.add_argument("out_def")
     args = parser.parse_args()
 
@@ -44,8 +45,14 @@ def main():
         for line in handle:
             if line.startswith("#") or not line.strip():
                 continue
-            kind, name = line.split()[:2]
-            plan.append((kind, name))
+            kind, name, _, gained = line.split()
+            plan.append((kind, name, gained != "-"))
+
+    # New wiring must stay 2 um inside the window whose shapes the scratch
+    # session held
+    with open(args.window) as handle:
+        x0, y0, x1, y1, margin = [int(value) for value in handle.read().split("\n")[1].split()]
+    inner = (x0 + 2000, y0 + 2000, x1 - 2000, y1 - 2000)
 
     with open(args.edit_def) as handle:
         text = handle.read()
@@ -55,9 +62,12 @@ def main():
     scratch_entries = net_entries(scratch)
 
     # Each planned net takes the scratch session's routing: in place of none
-    # for a new or rerouted net, after its own routing for a branch
+    # for a new net, after its own routing for a net that gained pins. A net
+    # that only lost pins was trimmed and is not routed.
     changes = []
-    for kind, name in plan:
+    for kind, name, gained in plan:
+        if kind == "trim" and not gained:
+            continue
         escaped = name.replace("[", "\\[").replace("]", "\\]")
         key = name if name in edit_entries else escaped
         if key not in edit_entries or key not in scratch_entries:
@@ -67,15 +77,19 @@ def main():
         routed = routing_of(scratch[slice(*scratch_entries[key])])
         if not routed:
             sys.exit("splice: the scratch session left %s unrouted" % name)
+        points = re.sub(r"RECT \([^)]*\)", "", routed.group(2))
+        for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)", points):
+            if (x != "*" and not inner[0] <= int(x) <= inner[2]) or (y != "*" and not inner[1] <= int(y) <= inner[3]):
+                sys.exit("splice: %s is routed outside the held window, at %s %s" % (name, x, y))
         own = routing_of(entry)
-        if kind == "branch":
-            if not own:
-                sys.exit("splice: branch net %s has no routing of its own" % name)
+        if kind == "branch" and not own:
+            sys.exit("splice: branch net %s has no routing of its own" % name)
+        if own:
+            if kind == "new":
+                sys.exit("splice: new net %s has routing" % name)
             insert_at = start + own.end()
             addition = "\n      NEW" + routed.group(2)
         else:
-            if own:
-                sys.exit("splice: %s net %s still has routing" % (kind, name))
             insert_at = start + entry.rstrip().rstrip(";").rstrip().__len__()
             addition = "\n      + ROUTED" + routed.group(2)
         changes.append((insert_at, addition))
