@@ -9,6 +9,22 @@ read_physical
 read_def $build/be_2_route.def
 set block [ord::get_db_block]
 
+# Attributes that the DEF does not carry
+set restored 0
+set handle [open $build/be_1_attributes.txt]
+while {[gets $handle line] >= 0} {
+    lassign $line attribute name
+    switch $attribute {
+        inst_dont_touch { [$block findInst $name] setDoNotTouch 1 }
+        locked          { [$block findInst $name] setPlacementStatus LOCKED }
+        net_dont_touch  { [$block findNet $name] setDoNotTouch 1 }
+        default         { continue }
+    }
+    incr restored
+}
+close $handle
+puts "import: $restored dont_touch and locked attributes restored"
+
 # Layers of each planned net before and after
 set planned {}
 set handle [open $build/be_1_edit_nets.txt]

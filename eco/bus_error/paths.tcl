@@ -33,7 +33,9 @@ foreach corner {ss ff} {
 # Paths
 # ============================================================================
 
-# Flag and read register by name, the used list's flag by role
+# Flag and read register by name, the used list's flag by role. The flag
+# reaches ahb_hrdata[2] only through the read data register, so its path
+# ends at that register's D pin.
 set flag ""
 set handle [open $root/eco/bus_error/used_spares.txt]
 while {[gets $handle line] >= 0} {
@@ -53,7 +55,6 @@ set paths [list \
     hwdata_to_flag  [list -from [get_ports {ahb_hwdata[2]}] -to [get_pins $flag/D]] \
     set_to_flag     [list -through [get_nets u_regs._407_] -to [get_pins $flag/D]] \
     flag_to_read    [list -from [get_pins $flag/CLK] -to $read_pin] \
-    flag_to_hrdata2 [list -from [get_pins $flag/CLK] -to [get_ports {ahb_hrdata[2]}]] \
     chain_into_flag [list -through $chain_in -to [get_pins $flag/SI]] \
     chain_from_flag [list -from [get_pins $flag/CLK] -to $chain_out]]
 
