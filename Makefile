@@ -254,13 +254,18 @@ xcheck:
 xcheck-netlist:
 	scripts/xcheck/run.py $(NETLIST)
 
-# The holding word's surviving control mutant against the built pair, and
-# three broken copies that must end in a counterexample (exit 1)
+# The holding word's surviving control mutant against the built pair, the
+# BUS_ERROR mutants that no port shows against the patched copy, and broken
+# copies of each that must end in a counterexample (exit 1)
 formal:
 	tests/formal/holding_word/run.sh
 	tests/formal/holding_word/run.sh --broken resend; test $$? -eq 1
 	tests/formal/holding_word/run.sh --broken ratio; test $$? -eq 1
 	tests/formal/holding_word/run.sh --broken timing; test $$? -eq 1
+	tests/formal/bus_error/run.sh
+	tests/formal/bus_error/run.sh --broken data; test $$? -eq 1
+	tests/formal/bus_error/run.sh --broken plain; test $$? -eq 1
+	tests/formal/bus_error/run.sh --broken read; test $$? -eq 1
 
 # ============================================================================
 # ECO: hold repair by mode on the routed database

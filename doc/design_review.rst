@@ -506,6 +506,9 @@ covers each. Run 14 is the change.
        wrong-size write sets the flag on its failing edge and again on the
        next, so dropping the size term or reversing the priority, alone or
        together, changes nothing at the ports, and no mutant covers them.
+       The proof in ``tests/formal/bus_error`` (``make formal``) shows that
+       each of the three returns the same bit 2 on every STATUS read as the
+       patched design.
    * - 37
      - ahb_hrdata has no enable flop in ASAP7, so its hold selection is in
        its D logic. The flag ORed with the STATUS select at the D pin of
@@ -531,3 +534,6 @@ covers each. Run 14 is the change.
        read right after each kind of ERROR returns 1. No read samples the
        flag before the second ERROR edge, so only equivalence sees a late
        set.
+       The proof in ``tests/formal/bus_error`` shows that a set one edge
+       late, or one without the second-edge term, returns the same bit 2 on
+       every STATUS read as the patched design.

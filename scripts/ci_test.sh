@@ -47,7 +47,7 @@ bus_error_job=$!
 THREADS=2 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
 hand_mutants_job=$!
 
-# The surviving control mutant proved unobservable, and broken copies refuted
+# Mutants that no port shows proved unobservable, and broken copies refuted
 make --no-print-directory formal > build/ci_formal.log 2>&1 &
 formal_job=$!
 
@@ -64,7 +64,7 @@ wait $hand_mutants_job || status=1
 cat build/ci_hand_mutants.log
 
 wait $formal_job || { status=1; tail -20 build/ci_formal.log; }
-grep -E "^HOLDING WORD" build/ci_formal.log
+grep -E "^(HOLDING WORD|BUS ERROR PROOF)" build/ci_formal.log
 
 # Constraints and taps on the placed database
 if [ $flow_status -eq 0 ]; then
