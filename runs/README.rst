@@ -153,3 +153,12 @@ without taps.
      - 0
      - 9,289 to 0 after iterations 0 to 6
      - 7,717
+   * - 14
+     - release 2.1: STATUS BUS_ERROR on release 2.0's routed database with 12 spares of ``spare_g33``, wired on M1 to M3 only (commits f68dc4a to the release 2.1 record)
+     - trimmed and spliced route, full sign-off
+     - +16.6 / +171.4 (extracted)
+     - 0
+     - +11.0 in func and capture, +11.8 in shift (+28.2 at SS)
+     - 0
+     - 94 to 0 after 19 iterations of the scratch route; 0 in the check of the spliced database
+     - 7,717

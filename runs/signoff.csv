@@ -13,6 +13,20 @@ monal_dfe,setup_slack_ns,0.016622
 monal_dfe,synth_cells,50453
 monal_dfe,timed_endpoints,45788
 monal_dfe,wire_length_um,207751
+monal_dfe-bus_error,bench_dsp_cycles_per_output,13.981
+monal_dfe-bus_error,cell_area_um2,7716.73
+monal_dfe-bus_error,core_area_um2,16507.5
+monal_dfe-bus_error,die_area_um2,17070.7
+monal_dfe-bus_error,excepted_endpoints,24521
+monal_dfe-bus_error,exceptions,31
+monal_dfe-bus_error,hold_slack_ns,0.010956
+monal_dfe-bus_error,max_delays_ns,30.7184
+monal_dfe-bus_error,period_ns,0.88888
+monal_dfe-bus_error,power_mw,61.7187
+monal_dfe-bus_error,setup_slack_ns,0.016622
+monal_dfe-bus_error,synth_cells,50487
+monal_dfe-bus_error,timed_endpoints,45795
+monal_dfe-bus_error,wire_length_um,207843
 monal_dfe-iq_swap,bench_dsp_cycles_per_output,13.981
 monal_dfe-iq_swap,cell_area_um2,7622.67
 monal_dfe-iq_swap,core_area_um2,16507.5

@@ -12,95 +12,107 @@ strobe. A 32-bit AHB-Lite slave on hclk sets it up, and two on-chip clock
 controllers serve at-speed capture. The outline is an L that wraps the
 modulator, which sits in a notch at the south-west corner.
 
-![Routed block with the spare cell groups](doc/images/monal_dfe_2_0_spares.png)
+![Routed block with the spare cell groups](doc/images/monal_dfe_2_1_spares.png)
 
-The picture is the routed block of release 2.0 (run 13, written by `make
-signoff` as `reports/6_final_spares.png`), drawn without wires, with the 39
-spare cell groups marked. The notch is the modulator's south-west corner and
-the four SRAM pairs stand on the east edge.
+The picture is the routed block of release 2.1 (run 14, written by `make
+bus-error` as `reports/6_final_spares.png`), drawn without wires, with the 39
+spare cell groups in yellow and the twelve spares that release 2.1 uses in
+cyan, in `spare_g33` on the north edge beside the AHB slave. The notch is
+the modulator's south-west corner and the four SRAM pairs stand on the east
+edge. `doc/images/monal_dfe_2_1_edit.png` is a close view of the edit with
+its nets.
 
 ## Status
 
-**Release 2.0.** Release 1.1's CTRL[3] IQ_SWAP is written into the RTL,
-model and testbench, with every port, field, latency and rule of release
-1.1, and IQ_SWAP at 0 bit-exact to release 1.0.1. The outline, rows, power
-grid, SRAM places and pin places of release 1.x are held (146.016 x 116.910
-um, starting utilization 53.1%), and 39 groups of spare cells (663 cells,
-83.6 um2: flops, AO22, NAND2, NOR2, AOI22, OAI21, INV and BUF, each group
-tied by its own TIELO) lie within 15.3 um of every register, for a later
-change of up to about 20 gates and two flops in the metal layers alone. The
-spare list (`views/monal_dfe_spares.txt`) gives each group's place, cells and
-nearest ungated clock leaves. The whole flow from synthesis to GDS was run
-and signed off in every mode and corner at the same locked limits
-(`runs/13_release_2_0.rst`).
+**Release 2.1.** STATUS[2] BUS_ERROR, a sticky write-one-to-clear flag of
+every ERROR response (`doc/interface.rst`), is added to release 2.0's
+signed-off routed database with twelve of its spare cells (one SDFHx1 and
+eleven gates of `spare_g33`) and new wiring on M1, V1, M2, V2 and M3 only.
+No cell was added, removed, moved or resized, V3 and every layer above are
+release 2.0's, and 26 nets were rerouted or gained a branch. The flag
+joins the hclk chain, which grows from 280 to 281 flops. The RTL, bench and
+mutants of the change are patches under `eco/bus_error/`, and the edit is a
+scripted netlist change with its own routing (`runs/14_bus_error.rst`).
 
-**First build.** A clean checkout of e25760a, with `build/` linked to an
-empty folder, ran `make THREADS=12 signoff SIGNOFF_ARGS=--record`: SIGNOFF
-PASS (27 passed; lock, frozen, antenna, rebuilt, levels, faults and record
-not applicable, record writing `runs/signoff.csv`), and
-`scripts/own_checks.sh` passed, the spare check and every must-fail copy
-included. It took 3 hours 35 minutes with the release build beside it.
+**Base.** Release 2.0 was rebuilt from its release commit 8bd15dd in a
+clean checkout (`make THREADS=12 signoff`, AMD EPYC, 15 CPUs): SIGNOFF PASS
+(28 passed), `scripts/own_checks.sh` passed, and every stage digest equals
+run 13's.
 
-**Release build.** A second clean checkout, at a path of another length,
-built through the views at e25760a beside the first build and then ran
-`make THREADS=12 signoff` at 0943082 (the first build's recorded rows added,
-no build input changed, nothing rebuilt): SIGNOFF PASS (28 passed, the
-record check comparing 16 figures) with `scripts/own_checks.sh` passing, and
-`signoff run signoff/monal_dfe.toml --release` then ended SIGNOFF PASS (28
-passed) with `signoff/pending` empty. Its stage digests equal the first
-build's at every stage, and its netlist, DEF, LEF, GDS records and nine
-Liberty views are equal to the first build's, so the mirroring step now
-repeats across checkout paths. The LEF abstract is byte for byte that of
-release 1.1, rebuilt from e3f73dd for the comparison
-(`scripts/lef_compare.py`). Both builds ran on an AMD EPYC (FMA, AVX2).
-Release 1.0.1, rebuilt on that host from e3f73dd, gave the digests that run
-12 recorded on an Intel Xeon from its netlist to its final database, the
-clock tree's old mirroring step aside.
+**Sign-off.** `make THREADS=12 bus-error-signoff SIGNOFF_ARGS=--record` on
+the 2.1 database ended SIGNOFF PASS (29 passed; antenna, rebuilt, levels,
+faults and record not applicable), with the frozen check passing all 21
+items against release 2.0's final database and the goals of 0 cells added,
+removed, moved or resized and 26 of at most 40 nets rerouted.
+`signoff run signoff/monal_dfe_bus_error.toml --release` then ended as
+given in run 14, and `signoff/pending` is empty. `scripts/own_checks.sh`
+with the used-spare list (`eco/bus_error/used_spares.txt`) passed on the
+2.1 database, hclk chain of 281 flops and the shift simulation through it
+included, and the LEF abstract is equal to release 2.0's
+(`scripts/lef_compare.py`).
 
-The targets of the specification and the results of release 1.1 (run 12) and
-release 2.0 (run 13) are given below, from the recorded sign-off runs, with
-own figures from `scripts/own_checks.sh` on each final database.
+**Masks.** Release 2.1 changes the M1, V1, M2, V2 and M3 masks. Every
+other mask, the base layers included, is release 2.0's.
 
-| Target | Limit | Release 1.1 (run 12) | Release 2.0 (run 13) | Source |
+**Builds.** Release 2.1 is built by `make bus-error-signoff` at main, on
+top of release 2.0, which `make signoff` at main still builds and signs off
+from the unchanged RTL and flow. Release 1.1 is built from e3f73dd with
+`make iq-swap-signoff` and release 1.0.1 from fc40860 with `make signoff`.
+
+The targets of the specification and the results of release 2.0 (run 13)
+and release 2.1 (run 14) are given below, from the recorded sign-off runs,
+with own figures from `scripts/own_checks.sh` on each final database.
+
+| Target | Limit | Release 2.0 (run 13) | Release 2.1 (run 14) | Source |
 |---|---|---|---|---|
-| Setup at SS, func and capture (extracted RC, 5% OCV) | WNS >= 0 | +18.2 ps (clk_mod), TNS 0 | +16.6 ps (clk_mod), TNS 0 | sign-off |
-| Setup at SS, shift | WNS >= 0 | +387.6 ps | +389.5 ps | sign-off |
-| Hold in func and capture at SS / TT / FF | >= 0 | +22.5 / +18.4 / +11.9 ps | +28.2 / +19.2 / +11.0 ps | sign-off |
-| Hold in shift at SS / TT / FF | >= 0 | +27.2 / +18.4 / +11.9 ps | +32.6 / +20.6 / +11.8 ps | sign-off |
-| Slew / capacitance, worst pin, every mode and corner | <= 320 ps / 23.04 fF | 287.0 ps (FF) / 12.68 fF | 261.9 ps (FF) / 9.82 fF | sign-off |
-| Cells synthesized / placed (CANCEL_TAPS = 3) | about 50,000 | 50,453 / 52,691 | 50,453 / 53,466 (663 spares) | sign-off |
-| Spare cells | about 35 groups, 600 cells, every register within 20 um | | 39 groups, 663 cells, 83.6 um2, worst register 15.3 um | own spare check |
-| Die area (the L's bounding box) | <= 17,100 um2 | 17,070.7 um2 | 17,070.7 um2 (held) | sign-off |
-| Starting utilization | about 53% | | 53.1% | floorplan log |
-| Insertion delay at SS, clk_mod / clk_dsp | <= 350 ps | 290.0 / 273.4 ps | 291.2 / 272.2 ps | own script |
-| Skew at SS, clk_mod / clk_dsp | <= 80 ps | 21.4 / 31.0 ps (FF 27.7 / 23.8) | 21.8 / 29.0 ps (FF 27.4 / 23.0) | own script |
-| SLVT share of cells | <= 25% | 2.01% | 2.02% | own script |
-| Static IR drop (each SRAM at 2 mW) | <= 3% | 2.12% (14.9 mV) | 2.13% (14.9 mV) | sign-off |
-| Power, workload at TT | | 61.6 mW | 61.7 mW | sign-off |
-| Wire length | | 205,854 um, 493,749 vias | 207,751 um, 496,255 vias | sign-off |
-| Detailed-route markers | 0 | 0 | 0 (9,289 after the first iteration) | sign-off |
+| Setup at SS, func and capture (extracted RC, 5% OCV) | WNS >= 0 | +16.6 ps (clk_mod), TNS 0 | +16.6 ps (clk_mod), TNS 0 | sign-off |
+| Setup at SS, shift | WNS >= 0 | +389.5 ps | +389.5 ps | sign-off |
+| Hold in func and capture at SS / TT / FF | >= 0 | +28.2 / +19.2 / +11.0 ps | +28.2 / +19.2 / +11.0 ps | sign-off |
+| Hold in shift at SS / TT / FF | >= 0 | +32.6 / +20.6 / +11.8 ps | +32.6 / +20.6 / +11.8 ps | sign-off |
+| Slew / capacitance, worst pin, every mode and corner | <= 320 ps / 23.04 fF | 261.9 ps (FF) / 9.82 fF | 261.9 ps (FF) / 9.82 fF | sign-off |
+| Cells synthesized / placed (CANCEL_TAPS = 3) | about 50,000 | 50,453 / 53,466 (663 spares) | 50,487 (patched RTL) / 53,466, none added | sign-off |
+| Change on the base database | no cell added, removed, moved or resized; at most 40 nets rerouted | | 0 / 0 / 0 / 0, 26 nets; V3 and above unchanged | sign-off frozen and goals |
+| Spare cells | about 35 groups, 600 cells, every register within 20 um | 39 groups, 663 cells, 83.6 um2, worst register 15.3 um | the same, 12 used | own spare check |
+| Die area (the L's bounding box) | <= 17,100 um2 | 17,070.7 um2 (held) | 17,070.7 um2 (held) | sign-off |
+| Starting utilization | about 53% | 53.1% | 53.1% (base) | floorplan log |
+| Insertion delay at SS, clk_mod / clk_dsp | <= 350 ps | 291.2 / 272.2 ps | 291.2 / 272.2 ps | own script |
+| Skew at SS, clk_mod / clk_dsp | <= 80 ps | 21.8 / 29.0 ps (FF 27.4 / 23.0) | 21.8 / 29.0 ps (FF 27.4 / 23.0) | own script |
+| SLVT share of cells | <= 25% | 2.02% | 2.02% | own script |
+| Static IR drop (each SRAM at 2 mW) | <= 3% | 2.13% (14.9 mV) | 2.13% (14.9 mV) | sign-off |
+| Power, workload at TT | | 61.7 mW | 61.7 mW | sign-off |
+| Wire length | | 207,751 um, 496,255 vias | 207,843 um, 496,428 vias | sign-off |
+| Detailed-route markers | 0 | 0 (9,289 after the first iteration) | 0 (94 after the scratch route's first iteration) | sign-off |
 | DRC of the GDS / LVS | clean | 0 beyond the stock markers / pass | 0 beyond the stock markers / pass | sign-off |
-| Scan chains flushed on the final netlist | 8 | 850 to 889 flops, hclk 280 | 850 to 889 flops, hclk 280, spares on none | own script |
+| Scan chains flushed on the final netlist | 8 | 850 to 889 flops, hclk 280, spares on none | 850 to 889 flops, hclk 281 with the used spare flop | own script |
 | Two pulses per capture request, none on the other OCC | pass | pass | pass | own OCC simulation |
 | Decimation-4 throughput | <= 14.0 clk_dsp cycles per output | 13.981 | 13.981 | sign-off bench |
-| Coverage, lines and branches | >= 90% | 99.27% and 98.64% | 99.27% and 98.98% | sign-off |
-| Mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | 30 of 30 and 19 of 20, the survivor proved unobservable | sign-off, `make formal` |
-| Hand-made mutants of the IQ_SWAP logic | all caught | 15 of 15 | 15 of 15 | `scripts/hand_mutants.sh` |
+| Coverage, lines and branches | >= 90% | 99.27% and 98.98% | 99.71% and 99.66% (patched bench) | sign-off |
+| Mutants caught, all and control | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, the survivor proved unobservable | 30 of 30 and 19 of 20 | sign-off, `make formal` |
+| Hand-made mutants of the new logic | all caught | IQ_SWAP: 15 of 15 | BUS_ERROR: 12 of 12, and 5 proved unobservable | `scripts/hand_mutants.sh`, `eco/bus_error/mutants`, `make formal` |
 
-Release 1.1 was built by fc40860's database and the ECO flow at b2934c9,
-release 2.0 by e25760a (both builds) and 0943082 (the release build's
-sign-off). The function figures are also checked by `make test` on every
-landing.
+Release 2.0 was built by e25760a and signed off at 0943082, and rebuilt from
+8bd15dd for run 14. Release 2.1 was built by the commits of run 14 on that
+rebuild. The function figures of both are also checked by `make test` on
+every landing.
 
-**The surviving mutant.** The one control mutant that survives (the holding
-word's load held at 1, 19 of 20 control mutants caught) is proved
+**The surviving mutants.** The one control mutant that survives (the
+holding word's load held at 1, 19 of 20 control mutants caught) is proved
 unobservable: `tests/formal/holding_word` shows by ABC PDR that the built
 and the mutated register file and receiver give the same outputs after
 power-up under any accesses and resets that keep to the specification, with
-2 to 4 clk_dsp edges per hclk period. Its cover run and three broken copies
-show that the proof is not vacuous. CI runs it (`make formal`).
+2 to 4 clk_dsp edges per hclk period. Five hand-made mutants of BUS_ERROR
+(the set one edge late, the set without its second-edge term, the clear
+without size_ok, the clear over the set, and both) change no port, because
+no read samples the flag before the second ERROR edge and a wrong-size
+write sets the flag on both ERROR edges. `tests/formal/bus_error` proves
+that every STATUS read returns the same bit 2. Cover runs and broken copies
+show that the proofs are not vacuous, and CI runs them (`make formal`).
 
 ## Earlier releases
+
+Release 2.0 (run 13, the next tape-out database with spare cells) is built
+and signed off at main by `make signoff`. Its two builds gave equal stage
+digests, and its LEF abstract is byte for byte release 1.1's.
 
 Release 1.1 (CTRL IQ_SWAP added by a functional ECO on release 1.0.1's routed
 database, run 12) is built and signed off from its own commit, e3f73dd, with
@@ -137,6 +149,16 @@ builds can compare. `make signoff SIGNOFF_ARGS=--record` also renews
 `runs/signoff.csv`. Pin the thread count (`THREADS=12`), since the detailed
 router's result depends on it.
 
+`make bus-error` builds release 2.1 on release 2.0's final database: the
+patched copy and its synthesis, the edit, the trimmed and spliced route,
+timing in every mode, the final database, GDS, LEF, Liberty views, SDC,
+the spare list with the used spares marked, the pictures and the flag's
+path report, all under `build/monal_dfe_bus_error`. `make
+bus-error-signoff` runs the sign-off of `signoff/monal_dfe_bus_error.toml`
+and `scripts/own_checks.sh` with the used-spare list, and compares the LEF
+with release 2.0's. `make test` also runs release 2.1's patched bench,
+coverage and its twelve hand-made mutants.
+
 Tools needed, as installed on the build machine: `signoff` (the sign-off
 command, 1.6), Yosys 0.69 with `read_slang`, OpenROAD 26Q2 with OpenSTA,
 Verilator 5, Icarus Verilog 13, SymbiYosys with ABC (the proof), KLayout, the
@@ -160,6 +182,19 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and Python 3 with NumPy.
 
 ## Open items and known weaknesses
 
+- Release 2.1's routing was made in a scratch session that holds other
+  nets' shapes only within 12 um of the edit's pins, and the router's check
+  of the spliced database covers the edit's area. The whole block is
+  checked by sign-off's routing and DRC checks, which passed.
+- Held as special wires, other nets' shapes were spaced by the router but
+  not held to the 0.02 um corner spacing or their patches, so the flow
+  holds them as obstructions (run 14). A later change should keep that.
+- Release 2.1's database is read from a DEF. The dont_touch marks and
+  locked taps are put back, and no other attribute that DEF lacks was
+  found missing by the checks, but none was looked for beyond them.
+- `spare_g33` now has one flop, two buffers, the AOI22 and its tie left.
+  Its AOI22 could not be reached by the router under the held wiring, so a
+  further change near the AHB slave should use `spare_g23` (16 um away).
 - Release 2.0's two builds give equal digests, netlists, DEF, LEF, GDS
   records and views, but their database files differ in 213 bytes of
   internal object numbering from global route on; the cause was not found.
