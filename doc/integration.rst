@@ -356,6 +356,12 @@ are slower than the view's by at most 1.91 ps (``out_i[7]`` at SS, in every
 mode), because the delay calculation on the routed port net gives a slower
 waveform than the driver's table at the same load.
 
+Release 2.1's views (run 14) give the margins of the tables below to within
+0.02 ps, except on the AHB interface, where the flag's logic adds to
+hclk's own paths and the setup margin is up to 1.48 ps larger (39.36
+against 37.88 ps in func at SS) and the early output margin up to 0.15 ps
+larger.
+
 The figures in the following tables are those of run 13's hand-off views,
 which ``scripts/check_liberty.tcl`` wrote to
 ``reports/view_margin_MODE_CORNER.txt`` in the project's checks of that
@@ -632,10 +638,15 @@ A metal-only change joins a spare flop's clock pin to the nearest ungated
 leaf of its register's domain. A gated leaf (the halfband bank clocks and
 the configuration receivers' clocks) serves only a register with the same
 enable, because it pulses once per load. Hold fixes use the spare buffers.
-The change lists each spare that it uses with the pins that it keeps tied,
-and ``scripts/check_spares.tcl`` (``SPARES_USED``) then holds only the other
-spares to the unused rules. Each used spare flop is an added sink of the
-clock tree in the change's sign-off configuration.
+The change lists each spare that it uses, one line each with its name, its
+role in the change and the input pins that it keeps tied. The spare check,
+the chain check, the shift simulation and the clocking report read that
+list (``SPARES_USED``, ``--used``): a listed spare flop must be on its own
+domain's chain with its SE on scan_en, an unlisted spare on a chain still
+fails, and only the unlisted spares are held to the unused rules. Each used
+spare flop is an added sink of the clock tree in the change's sign-off
+configuration. Release 2.1 (run 14) uses twelve cells of ``spare_g33``
+(``eco/bus_error/used_spares.txt``), and its spare list marks them.
 
 Limits of the run 13 views
 ==========================

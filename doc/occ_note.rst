@@ -110,7 +110,7 @@ of theirs, the clock included, is tied low.
      - yes
    * - 7
      - hclk (scan_clk in capture)
-     - 280
+     - 280, and 281 from release 2.1 (run 14)
      - no
 
 Scan port timing

@@ -260,8 +260,20 @@ database ended::
 
 It wrote its 14 figures to ``runs/signoff.csv``. Power is 61.72 mW at TT,
 the static drop 2.13% (14.9 mV), the wire length 207,843 um with 496,428
-vias, and the DRC deck and LVS are clean. The own checks on the 2.1
-database with the used list are recorded in the README.
+vias, and the DRC deck and LVS are clean.
+
+``scripts/own_checks.sh`` with ``eco/bus_error/used_spares.txt`` then passed
+all 49 lines, 25 of them broken copies that failed as they must. The chain
+trace and the shift simulation follow chain 7 through ``spare_g33_ff0`` at
+place 240 of 281, and the copies with an unlisted spare stitched into chain
+4, with the used flop left off its chain, and with a used spare's output
+open all failed. Insertion and skew (291.2 / 21.8 ps on clk_mod and 272.2 /
+29.0 ps on clk_dsp at SS), the SLVT share (2.02%) and the spare figures are
+release 2.0's. ``scripts/lef_compare.py`` found the LEF abstract equal to
+release 2.0's in size, pins and obstruction shapes. The file lists the pins
+in another order, because the 2.1 database is read from a DEF. The nine
+Liberty views give release 2.0's margins to within 0.02 ps except on the
+AHB interface, whose setup margin grew by up to 1.48 ps.
 
 Open
 ====

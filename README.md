@@ -48,8 +48,9 @@ removed, moved or resized and 26 of at most 40 nets rerouted.
 given in run 14, and `signoff/pending` is empty. `scripts/own_checks.sh`
 with the used-spare list (`eco/bus_error/used_spares.txt`) passed on the
 2.1 database, hclk chain of 281 flops and the shift simulation through it
-included, and the LEF abstract is equal to release 2.0's
-(`scripts/lef_compare.py`).
+included, and the LEF abstract has release 2.0's size, pins and
+obstruction shapes (`scripts/lef_compare.py`), listed in another pin order
+since the 2.1 database is read from a DEF.
 
 **Masks.** Release 2.1 changes the M1, V1, M2, V2 and M3 masks. Every
 other mask, the base layers included, is release 2.0's.
