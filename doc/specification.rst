@@ -149,7 +149,7 @@ estimates. The clocking figures are given in the clocking section.
      - sign-off, bench
    * - Scan chains
      - one capture domain each
-     - 8 chains of 280 to 889 flip-flops
+     - 8 chains of 280 to 889 flip-flops (281 to 889 from release 2.1)
      - ``scripts/check_chains.tcl``
 
 .. include:: spec/modulator_path.rst

@@ -258,7 +258,13 @@ database ended::
 
    SIGNOFF PASS monal_dfe-bus_error: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-It wrote its 14 figures to ``runs/signoff.csv``. Power is 61.72 mW at TT,
+It wrote its 14 figures to ``runs/signoff.csv``. ``signoff run
+signoff/monal_dfe_bus_error.toml --release`` on the same database, with
+those rows committed and ``signoff/pending`` empty, ended::
+
+   SIGNOFF PASS monal_dfe-bus_error: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+with the record check comparing 16 figures. Power is 61.72 mW at TT,
 the static drop 2.13% (14.9 mV), the wire length 207,843 um with 496,428
 vias, and the DRC deck and LVS are clean.
 

@@ -44,8 +44,9 @@ the 2.1 database ended SIGNOFF PASS (29 passed; antenna, rebuilt, levels,
 faults and record not applicable), with the frozen check passing all 21
 items against release 2.0's final database and the goals of 0 cells added,
 removed, moved or resized and 26 of at most 40 nets rerouted.
-`signoff run signoff/monal_dfe_bus_error.toml --release` then ended as
-given in run 14, and `signoff/pending` is empty. `scripts/own_checks.sh`
+`signoff run signoff/monal_dfe_bus_error.toml --release` on the same
+database then ended SIGNOFF PASS (30 passed, the record check comparing 16
+figures), and `signoff/pending` is empty. `scripts/own_checks.sh`
 with the used-spare list (`eco/bus_error/used_spares.txt`) passed on the
 2.1 database, hclk chain of 281 flops and the shift simulation through it
 included, and the LEF abstract has release 2.0's size, pins and
@@ -130,7 +131,7 @@ The test command, which CI runs, is
 It checks the committed vectors against the model, runs `signoff` on the
 locked limits, the design, the testbench, coverage and mutants, runs the
 fifteen hand-made mutants of the IQ_SWAP logic (`tests/cases/mutants`), each
-of which must be caught, and the holding-word proof (`make formal`), takes
+of which must be caught, and the holding-word and BUS_ERROR proofs (`make formal`), takes
 the flow from RTL through the legalized placement with the floorplan, chain
 and spare checks, runs `signoff --early` on the placed database, simulates
 both OCCs and runs the four-state check on the RTL (each also on broken
@@ -173,7 +174,7 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and Python 3 with NumPy.
 | `tb/` | self-checking testbench and the SRAM model |
 | `model/` | bit-exact Python reference model and vector generator |
 | `tests/cases/` | vectors written by the model, and the hand-made mutants |
-| `tests/formal/` | the holding-word proof |
+| `tests/formal/` | the holding-word and BUS_ERROR proofs |
 | `constraints/` | SDC for the func, shift and capture modes, and the flow's |
 | `flow/` | Yosys and OpenROAD scripts by stage, driven by the Makefile |
 | `scripts/` | own checks: chains, spares, floorplan, regions, clocks, views, shift, four-state and OCC simulations |
