@@ -86,7 +86,7 @@
       "+test=backlog",
       "+test=scan_capture",
       "+test=iq_swap",
-      "+test=iq_swap_resets"
+      "+test=bus_error"
     ]
   },
   "spec": "doc/specification.rst",

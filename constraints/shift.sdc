@@ -60,4 +60,9 @@ set_false_path -hold -from [get_ports {rst_mod_n rst_dsp_n}]
 # Crossings
 # ============================================================================
 
+# Besides the OCC control flops, the SE pin of each OCC's clock gate takes
+# the OCC's synchronized scan_en from its raw clock. It rises two or three
+# functional edges after scan_en, while scan_clk is still low, and then
+# stays high through the shift, so like every other crossing it is bounded
+# by one period of the capturing clock with no hold check.
 bound_crossings [clock_names]

@@ -42,12 +42,14 @@ module dfe_dsp_config (
 
   dfe_sync #(.STAGES(2)) u_config_req_sync (.clk(clk), .reset(1'b0), .d(config_req), .q(config_req_sync));
 
+  // As on clk_mod, every word that the last-seen flop acknowledges is
+  // taken, in the domain's reset too, and only hresetn clears the copy.
   always @(posedge clk) begin
     config_seen <= config_req_sync;
   end
 
   assign config_ack     = config_seen;
-  assign config_capture = (config_req_sync != config_seen) & ~reset;
+  assign config_capture = (config_req_sync != config_seen);
 
   always @(posedge clk) begin
     if (host_reset) begin

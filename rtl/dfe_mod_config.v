@@ -6,7 +6,6 @@ module dfe_mod_config #(
   parameter CANCEL_TAPS = 3
 ) (
   input  wire                      clk,
-  input  wire                      reset,
   input  wire                      hresetn,
   input  wire                      scan_en,
 
@@ -41,13 +40,16 @@ module dfe_mod_config #(
   dfe_sync #(.STAGES(2)) u_config_req_sync (.clk(clk), .reset(1'b0), .d(config_req), .q(config_req_sync));
 
   // The last-seen flop follows the synchronizer in reset as well, so the
-  // handshake stays in step whichever side is reset.
+  // handshake stays in step whichever side is reset. Every word that the
+  // flop acknowledges is taken, in the domain's reset too: the copy is
+  // cleared only by hresetn, so the domain runs from its release on the
+  // last word that the slave sent.
   always @(posedge clk) begin
     config_seen <= config_req_sync;
   end
 
   assign config_ack     = config_seen;
-  assign config_capture = (config_req_sync != config_seen) & ~reset;
+  assign config_capture = (config_req_sync != config_seen);
 
   always @(posedge clk) begin
     if (host_reset) begin

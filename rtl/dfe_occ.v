@@ -20,6 +20,7 @@ module dfe_occ #(
   wire       capture_request;
   wire       selected;
   wire       select_scan;
+  wire       gate_scan_en;
   wire       clock_enable;
   wire       mux_clk;
   reg        scan_en_seen;
@@ -64,8 +65,13 @@ module dfe_occ #(
 
   // Clock path
   // scan_clk stays selected until the synchronized scan_en falls, so the mux
-  // switches only while the gate is already closed and no runt pulse escapes.
+  // switches to the functional clock only while the gate is already closed.
+  // The gate's SE follows scan_en down at once but up only once the
+  // synchronized scan_en is high too, two or three functional edges after
+  // the select has switched to scan_clk, so the mux also switches back
+  // behind a closed gate and no runt pulse escapes either way.
   assign select_scan  = test_mode & (scan_en | scan_en_sync);
+  assign gate_scan_en = scan_en & scan_en_sync;
   assign clock_enable = ~test_mode | pulse;
 
   dfe_clock_mux u_clock_mux (
@@ -78,7 +84,7 @@ module dfe_occ #(
   dfe_clock_gate u_clock_gate (
     .clk       (mux_clk),
     .enable    (clock_enable),
-    .scan_en   (scan_en),
+    .scan_en   (gate_scan_en),
     .gated_clk (clk_out)
   );
 

@@ -229,7 +229,6 @@ module monal_dfe #(
     .CANCEL_TAPS (CANCEL_TAPS)
   ) u_mod_config (
     .clk         (mod_clk),
-    .reset       (mod_reset),
     .hresetn     (hresetn),
     .scan_en     (scan_en),
     .config_req  (mod_config_req),

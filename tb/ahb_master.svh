@@ -47,16 +47,21 @@
   int          xfer_address_edge [MAX_TRANSFERS];
   int          xfer_end_edge     [MAX_TRANSFERS];
   int          xfer_swap_id      [MAX_TRANSFERS];
+  int          xfer_flag         [MAX_TRANSFERS];
   int          xfer_count;
   int          xfer_in_data_phase;
 
   // Set by a task that drops hresetn while the list runs
   bit          ahb_abandon;
 
+  // STATUS[2] BUS_ERROR as the responses seen so far give it
+  bit          bus_error_flag;
+
   initial begin
     xfer_count = 0;
     xfer_in_data_phase = -1;
     ahb_abandon = 1'b0;
+    bus_error_flag = 1'b0;
   end
 
   function automatic void xfer_clear();
@@ -111,6 +116,7 @@
     xfer_rdata[xfer_count]   = 32'd0;
     xfer_waits[xfer_count]   = 0;
     xfer_swap_id[xfer_count] = 0;
+    xfer_flag[xfer_count]    = -1;
     wait_range(addr, write, xfer_wait_min[xfer_count], xfer_wait_max[xfer_count]);
     xfer_count = xfer_count + 1;
   endfunction
@@ -130,6 +136,39 @@
     return response == RESP_ERROR ? "ERROR" : "OKAY";
   endfunction
 
+  function automatic bit is_status_word(int index);
+    return xfer_addr[index][11:2] == 10'd3 && xfer_size[index] == 3'd2;
+  endfunction
+
+  // A run may also state the BUS_ERROR value that a STATUS read must return
+  function automatic void xfer_expect_flag(bit value);
+    xfer_flag[xfer_count - 1] = value;
+  endfunction
+
+  // A STATUS read returns the flag that the transfers before it left, so
+  // it is judged before the flag follows this transfer's response. Bit 2
+  // is then left out of the caller's own comparison.
+  task automatic bus_error_response(int index, bit response, logic [31:0] read_data);
+    if (!response && !xfer_write[index] && is_status_word(index)) begin
+      if (read_data[2] !== bus_error_flag)
+        fail($sformatf("%s: BUS_ERROR %b, the responses seen give %b", access_name(index), read_data[2],
+                       bus_error_flag));
+      else if (xfer_flag[index] >= 0 && read_data[2] != xfer_flag[index][0])
+        fail($sformatf("%s: BUS_ERROR %b, the run expects %0d", access_name(index), read_data[2],
+                       xfer_flag[index]));
+      xfer_rmask[index][2] = 1'b0;
+    end
+    else if (xfer_flag[index] >= 0) begin
+      fail($sformatf("%s: %s, expected a STATUS read ending OKAY", access_name(index),
+                     response_name(response)));
+    end
+
+    if (response)
+      bus_error_flag = 1'b1;
+    else if (xfer_write[index] && is_status_word(index) && xfer_wdata[index][2])
+      bus_error_flag = 1'b0;
+  endtask
+
   // --------------------------------------------------------------------------
   // Pipelined transfer engine
   // --------------------------------------------------------------------------
@@ -139,6 +178,7 @@
   task automatic ahb_run();
     int          issue;
     int          active;
+    int          passed;
     bit          ready;
     bit          response;
     logic [31:0] read_data;
@@ -146,6 +186,7 @@
     real         previous_edge_time;
     issue = 0;
     active = -1;
+    passed = -1;
     ahb_abandon = 1'b0;
     edge_time = $realtime;
 
@@ -164,6 +205,10 @@
         ahb_hwrite = 1'b0;
       end
       ahb_hwdata = active >= 0 ? xfer_wdata[active] : random_next();
+
+      // A write that this slave did not take still has its data on the bus
+      if (active < 0 && passed >= 0 && xfer_write[passed])
+        ahb_hwdata = xfer_wdata[passed];
 
       bus_edge();
       previous_edge_time = edge_time;
@@ -203,6 +248,8 @@
                     $sformatf("%s: %0d wait states, expected %0d to %0d", access_name(active),
                               xfer_waits[active], xfer_wait_min[active], xfer_wait_max[active]));
 
+        bus_error_response(active, response, read_data);
+
         if (xfer_expect[active] != RESP_ANY && xfer_expect[active] != xfer_resp[active])
           fail($sformatf("%s: %s, expected %s", access_name(active), response_name(xfer_resp[active]),
                          response_name(xfer_expect[active])));
@@ -214,10 +261,14 @@
       end
 
       // Address phase
+      passed = -1;
       if (ready && issue < xfer_count) begin
         if (xfer_select[issue] && xfer_trans[issue][1]) begin
           active = issue;
           xfer_address_edge[issue] = epoch_edge;
+        end
+        else begin
+          passed = issue;
         end
         issue = issue + 1;
       end

@@ -173,7 +173,7 @@
       int          edges;
       value = xfer_rdata[n];
       edges = 2 * n;
-      if (value[31:2] != 0 || value[1 - domain_bit] != other_set)
+      if (value[31:3] != 0 || value[1 - domain_bit] != other_set)
         fail($sformatf("STATUS reads 0x%08h while %s is released in test mode", value,
                        dsp ? "rst_dsp_n" : "rst_mod_n"));
       if (n == 0 && !value[domain_bit])
