@@ -255,7 +255,7 @@ xcheck-netlist:
 	scripts/xcheck/run.py $(NETLIST)
 
 # The holding word's surviving control mutant against the built pair, the
-# BUS_ERROR mutants that no port shows against the patched copy, and broken
+# BUS_ERROR mutants that no port shows against the built RTL, and broken
 # copies of each that must end in a counterexample (exit 1)
 formal:
 	tests/formal/holding_word/run.sh
@@ -316,6 +316,3 @@ $(BUILD)/reports/6_eco_check_%.rpt: $(BUILD)/6_eco.spef constraints/common.sdc c
 $(BUILD)/reports/6_eco_slack.rpt: $(ECO_CHECKS)
 	awk 'NR == 1 || $$1 != "mode"' $^ > $@
 	cat $@
-
-# Release 2.1, the metal-only change on this release
-include eco/bus_error/bus_error.mk

@@ -31,19 +31,7 @@ signoff run signoff/monal_dfe.toml --only lock,design,bench,coverage,mutants -j 
     --out build/signoff/ci_function > build/ci_function.log 2>&1 &
 function_job=$!
 
-# Release 2.1: the patched copy's bench, coverage and new-logic mutants. The
-# mutants run whatever the sign-off verdict, which is judged from the log.
-{
-    make --no-print-directory bus-error-source &&
-    {
-        signoff run signoff/monal_dfe_bus_error.toml --only lock,design,bench,coverage -j 2 \
-            --out build/signoff/ci_bus_error
-        THREADS=2 eco/bus_error/mutants/run.sh build/monal_dfe_bus_error/src
-    }
-} > build/ci_bus_error.log 2>&1 &
-bus_error_job=$!
-
-# Hand-made mutants of the IQ_SWAP logic, each to be caught
+# Hand-made mutants, each to be caught
 THREADS=2 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
 hand_mutants_job=$!
 
@@ -84,11 +72,6 @@ grep -E "OCC SIM" build/ci_occ.log
 scripts/xcheck/run.py --out build/ci_xcheck > build/ci_xcheck.log 2>&1 || status=1
 scripts/xcheck/run.py --out build/ci_xcheck --broken >> build/ci_xcheck.log 2>&1 && status=1
 grep -E "XCHECK" build/ci_xcheck.log
-
-# Release 2.1's job is the longest, so it is collected last
-wait $bus_error_job || status=1
-grep -E "^(PASS|FAIL|SIGNOFF)|^unmutated|caught|SURVIVED|ERROR:" build/ci_bus_error.log
-grep -q "^SIGNOFF PARTIAL" build/ci_bus_error.log || status=1
 
 if [ $status -ne 0 ]; then
     echo "CI FAIL"

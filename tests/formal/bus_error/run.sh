@@ -7,15 +7,14 @@
 # a counterexample, 2 when anything cannot run or ends undecided. --broken
 # runs one proof that must give a counterexample, so its exit status must
 # be 1:
-#   data   the clear without its data bit (caught mutant 06)
+#   data   the clear without its data bit (a caught mutant)
 #   plain  the late set held to plain equality of the flag
-#   read   STATUS reads that return 0 in bit 2 (caught mutant 09)
+#   read   STATUS reads that return 0 in bit 2 (a caught mutant)
 
 set -u
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 out=${FORMAL_OUT:-$root/build/formal/bus_error}
-caught=$root/eco/bus_error/mutants
 broken=
 
 usage() {
@@ -37,7 +36,7 @@ esac
 command -v sby > /dev/null || { echo "BUS ERROR PROOF ERROR: sby not found"; exit 2; }
 
 # ============================================================================
-# One proof: patched and mutated copies, then sby
+# One proof: built and mutated copies, then sby
 # ============================================================================
 
 # Prints the verdict line and returns 0 for PASS, 1 for FAIL, 2 otherwise
@@ -50,12 +49,8 @@ prove() {
   rm -rf "$dir"
   mkdir -p "$dir/patched" "$dir/mutant" "$dir/src" || return 2
   cp -r "$root/rtl" "$dir/patched/" || return 2
-  if ! patch -s -d "$dir/patched" -p1 < "$root/eco/bus_error/rtl.patch" > "$dir/patch.log" 2>&1; then
-    echo "BUS ERROR PROOF ERROR: eco/bus_error/rtl.patch does not apply"
-    return 2
-  fi
   cp -r "$dir/patched/rtl" "$dir/mutant/" || return 2
-  if ! patch -s -d "$dir/mutant" -p1 < "$patch" >> "$dir/patch.log" 2>&1 ||
+  if ! patch -s -d "$dir/mutant" -p1 < "$patch" > "$dir/patch.log" 2>&1 ||
      cmp -s "$dir/mutant/rtl/dfe_ahb_regs.v" "$dir/patched/rtl/dfe_ahb_regs.v"; then
     echo "BUS ERROR PROOF ERROR: $name does not apply"
     return 2
@@ -98,9 +93,9 @@ prove() {
 
 if [ -n "$broken" ]; then
   case "$broken" in
-    data)  prove broken_data  "$caught/06_clear_without_data_bit.patch" equal ;;
+    data)  prove broken_data  "$here/mutants/clear_without_data_bit.patch" equal ;;
     plain) prove broken_plain "$here/mutants/set_one_edge_late.patch" equal ;;
-    read)  prove broken_read  "$caught/09_read_missing.patch" equal ;;
+    read)  prove broken_read  "$here/mutants/read_missing.patch" equal ;;
   esac
   exit $?
 fi
