@@ -233,6 +233,7 @@ occ-sim:
 	scripts/occ_sim/run.sh
 	! scripts/occ_sim/run.sh --broken wait
 	! scripts/occ_sim/run.sh --broken pulses
+	! scripts/occ_sim/run.sh --broken gate_se
 
 # Scan shift through every chain, and unknown control outputs after reset
 NETLIST ?= $(BUILD)/6_final.v

@@ -62,11 +62,12 @@ if [ $flow_status -eq 0 ]; then
     grep -q "^SIGNOFF PARTIAL" build/ci_early.log || status=1
 fi
 
-# OCC pulses, and the simulation failing on broken copies
+# OCC pulses with and without a late select, and broken copies failing
 scripts/occ_sim/run.sh > build/ci_occ.log 2>&1 || status=1
 scripts/occ_sim/run.sh --broken wait >> build/ci_occ.log 2>&1 && status=1
 scripts/occ_sim/run.sh --broken pulses >> build/ci_occ.log 2>&1 && status=1
-grep -E "OCC SIM" build/ci_occ.log
+scripts/occ_sim/run.sh --broken gate_se >> build/ci_occ.log 2>&1 && status=1
+grep -E "^== |^OCC SIM" build/ci_occ.log
 
 # Unknown control outputs after reset, on the RTL and on a broken copy
 scripts/xcheck/run.py --out build/ci_xcheck > build/ci_xcheck.log 2>&1 || status=1
