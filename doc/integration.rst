@@ -575,7 +575,8 @@ The block has eight scan chains, scan_in[7:0] to scan_out[7:0], each within
 one capture domain. test_mode, scan_en and test_occ_sel control the two OCCs as
 described in the OCC note. The block holds no memory BIST, and the SRAMs are
 not on the chains. In functional operation test_mode, scan_en and test_occ_sel
-must be held at 0.
+must be held at 0. After test_mode has been 1, rst_mod_n, rst_dsp_n and
+hresetn must be applied before functional use.
 
 Spare cells
 ===========

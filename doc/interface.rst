@@ -115,6 +115,12 @@ edge. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
      - scan_clk
      - output delay 5 ns, 0 until the chains are stitched
 
+The clock frequencies in the table are nominal, and the figures in this
+document hold at them. clk_mod and clk_dsp may run slower as long as clk_dsp
+stays above 13/16 of the clk_mod frequency, because the channel filter needs
+13 clk_dsp cycles for the four words that arrive in 16 clk_mod cycles. hclk
+may run at 50 to 400 MHz.
+
 Each output sample is presented on ``out_i`` and ``out_q`` in the cycle in
 which ``out_valid`` is high. The two buses are loaded on the clk_dsp edge that
 raises ``out_valid`` and hold their value until the next such edge. The one
@@ -182,8 +188,8 @@ table. A wait state is a data-phase cycle with ``ahb_hreadyout`` low before the
 OKAY cycle or before the first ERROR cycle. Every access to a register of a fast
 domain waits at least three cycles, so that a reset of that domain that began
 before its address phase is seen before the transfer can end. The longer counts
-hold at the nominal clock frequencies and grow if clk_mod or clk_dsp runs
-slower.
+hold at the nominal clock frequencies. A slower hclk keeps them within these
+ranges, and a slower clk_mod or clk_dsp can lengthen them.
 
 .. list-table::
    :header-rows: 1
@@ -216,6 +222,11 @@ slower.
    * - write of COEF[n] right after a CTRL write
      - 7 to 14
      - also waits until the CTRL word has been applied
+
+A transfer that ends with ERROR because its domain is in reset, or because its
+CTRL value is refused, gets 3 wait states when the cause is present at the
+first decision (given under responses). When a reset begins during a longer
+wait, the ERROR comes after no more wait states than that row's largest count.
 
 Responses
 ---------
@@ -351,7 +362,9 @@ ends OKAY and crosses like any other word, but it changes nothing in clk_dsp.
 The engines run on and the output stream continues without a gap. A write of
 HOLD = 1 followed by one of HOLD = 0 holds the engines for at least one clk_dsp
 cycle, so it discards the outputs in the pipeline and restarts the engines at
-phase 0.
+phase 0. Counting clk_dsp edges as in the IQ_SWAP window below, after a write
+that sets HOLD, outputs loaded on edges up to 4 come, one due on edge 5 may
+come or be discarded, and none comes from edge 6 on.
 
 IQ_SWAP (from release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -438,11 +451,12 @@ last cleared. The fields are given in the following table.
      - from release 2.1: 1 after an ERROR response of the slave, 0 after
        hresetn. In release 2.0 the bit reads 0 and ignores writes
 
-A bit is set at most 3 hclk cycles after its port reset falls (measured to the
-OKAY cycle of the STATUS read). It clears 2 to 6 hclk cycles after the port
-rises, once the domain's own synchronized reset has ended, and it does not
-clear before that. The same view decides the ERROR responses of the domain's
-registers.
+A STATUS read whose OKAY cycle starts on the fourth hclk edge after the port
+reset falls, or later, returns the bit set. A read on the third edge may
+return either value. The bit clears 2 to 6 hclk cycles after the port rises,
+once the domain's own synchronized reset has ended, and it does not clear
+before that. The same view, at the decision in the last wait state, decides
+the ERROR responses of the domain's registers.
 
 BUS_ERROR (from release 2.1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -582,9 +596,8 @@ accept every listed outcome.
        all of CTRL unchanged, IQ_SWAP included.
    * - Access while a domain is in reset
      - An access whose address phase is sampled while the domain's port reset
-       is low, or while STATUS shows the domain in reset, ends with ERROR and
-       changes nothing but BUS_ERROR (from release 2.1). ID, STATUS and
-       unmapped addresses are unaffected.
+       is low ends with ERROR and changes nothing but BUS_ERROR (from release
+       2.1). ID, STATUS and unmapped addresses are unaffected.
    * - Port reset falling while an access waits
      - The transfer ends with ERROR if the reset falls 4 or more hclk cycles
        before it would otherwise end. Closer than that, it may end OKAY. A

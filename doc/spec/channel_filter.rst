@@ -28,8 +28,10 @@ Gray pointer equals the synchronized write pointer.
 
 The read port is show-ahead. ``rd_valid`` and ``rd_data`` come from a head
 register that is reloaded in the same edge that ``rd_pop`` consumes it, so the
-filter can take one word per clk_dsp cycle. A word reaches the head register
-three or four clk_dsp edges after the clk_mod edge that writes it (two
+filter can take one word per clk_dsp cycle. The clk_mod edge that writes a
+word is the edge after the one that raises halfband 2's out_valid, which is
+R + 48 + 4j for z2[j] with R the modulator path's release edge. The word
+reaches the head register three or four clk_dsp edges after that write (two
 synchronizer stages, one load, and the phase of the two clocks).
 
 At the sustained rate the filter takes every word as soon as it is valid,
@@ -83,11 +85,11 @@ The output is
 
     y[m] = sum over n = 0 .. 12D-1 of h[n] x[mD - n]
 
-with complex h and x, x[0] the first FIFO word read after a release, and
-x[k] = 0 for k < 0. Engine e (0 to 3) computes the terms with n = 4i + e, so it
-stores the samples whose index is congruent to -e modulo 4 and the
-coefficients h[4i + e]. Each engine is an FIR of 3D taps, decimated by R = D/4,
-on its own sample stream s_e[k] = x[4k - e].
+with complex h and x, x[0] the first word of a run (defined under hold and
+release), and x[k] = 0 for k < 0. Engine e (0 to 3) computes the terms with
+n = 4i + e, so it stores the samples whose index is congruent to -e modulo 4
+and the coefficients h[4i + e]. Each engine is an FIR of 3D taps, decimated by
+R = D/4, on its own sample stream s_e[k] = x[4k - e].
 
 The words of a run are collected into groups. Group k holds x[4k-3], x[4k-2],
 x[4k-1] and x[4k] for engines 3, 2, 1 and 0, and it is written to the four
@@ -177,8 +179,9 @@ addresses modulo 64 never meet.
 
 At the sustained rate the unit testbench measured 13.981 clk_dsp cycles per
 output at a decimation of 4. With the FIFO kept full the interval between
-output starts was exactly 13, 26 and 52 cycles. The time from the read of
-x[mD] to ``out_valid`` for y[m] is 3D + 10 + w cycles, where w (0 to D/4) is
+output starts was exactly 13, 26 and 52 cycles. The time from the clk_dsp
+edge that loads x[mD] into the head register to the edge that raises
+``out_valid`` for y[m] is 3D + 10 + w cycles, where w (0 to D/4) is
 the number of group writes that fall inside the reads of y[m]. The testbench
 measured 22, 35 and 61 cycles without backlog.
 
@@ -252,7 +255,9 @@ Hold and release
 
 ``held`` follows ``cfg_hold`` with one register, and it is 1 in reset. The
 engines run when neither ``cfg_hold`` nor ``fifo_flush`` was high in the
-previous cycle. While they are stopped:
+previous cycle. A hold applied on clk_dsp edge E stops the engines on edge
+E + 2. An output due on E + 1 still comes, and one due on E + 2 is discarded.
+While the engines are stopped:
 
 - every valid FIFO word is read and discarded,
 - no bank is read, and the sample history is dropped,
@@ -278,10 +283,11 @@ not restart the engines and does not change the latency.
 
 The decimation in force is the one presented in the cycle in which
 ``cfg_hold`` is first seen low, and it cannot change while the engines run.
-On release every engine restarts at phase 0. The first FIFO word read after
-the release is x[0]. Taps that would read a sample from before x[0] add zero,
-and group 0 carries zeros for engines 1 to 3, so y[0] = h[0] x[0] is exact and
-so is every later output.
+On release every engine restarts at phase 0. x[0] is the first word loaded
+into the head register on or after the clk_dsp edge after the one that applies
+HOLD = 0. Taps that would read a sample from before x[0] add zero, and group 0
+carries zeros for engines 1 to 3, so y[0] = h[0] x[0] is exact and so is every
+later output.
 
 Coefficients are loaded while held. The receiver issues ``coef_write`` for
 COEF[n] only while ``held`` is 1, with ``coef_addr`` = n and ``coef_data`` =
@@ -298,10 +304,12 @@ Resets
 ``rst_mod_n`` alone clears the FIFO write side, and ``rd_flush`` follows on
 clk_dsp. The filter treats the flush as a stop: outputs in the pipeline are
 discarded, and when ``rd_flush`` falls the engines restart at phase 0 with
-the decimation already in force. ``held`` does not change. The first exact
-output after ``rst_mod_n`` is y[0] computed from the first word that the
-modulator path writes after its reset, which is the first word read after the
-flush ends.
+the decimation already in force. ``held`` does not change. An output of the
+old run can still be loaded up to the fourth clk_dsp edge after the fourth
+clk_mod edge that follows the fall of ``rst_mod_n``, and none is loaded after
+that until the restart. The first exact output after ``rst_mod_n`` is y[0]
+computed from the first word that the modulator path writes after its reset,
+which is the first word read after the flush ends.
 
 ``rst_dsp_n`` alone clears the schedule, the tags, ``out_valid`` and the FIFO
 read side, sets ``held`` and flushes the FIFO write side. The bank enables are
@@ -311,7 +319,9 @@ a coefficient write in the first cycle after reset is accepted. The FIFO keeps
 ``fifo_flush`` high from the reset until its write side has cleared and
 restarted, so the engines start once, when both ``held`` and ``fifo_flush``
 are low. The first exact output after ``rst_dsp_n`` is y[0] computed from the
-first FIFO word read after that start.
+first FIFO word read after that start. With HOLD at 0, that is the first word
+written on or after the third clk_mod edge after the clk_dsp domain's reset
+ends, or on or after the fourth when a synchronizer resolves late.
 
 SRAM macro
 ----------

@@ -308,11 +308,12 @@ edges. Without them the asynchronous assertion could reach a write enable and
 an address register on different sides of one edge and corrupt a coefficient.
 The domain's reset therefore asserts on the second or third edge after the port
 falls (the third when the clear lands too close to an edge for the first
-plain stage to see it) and releases 4 to 5 edges after it rises. Apart from the reset synchronizers
-every register takes its reset synchronously, because ASAP7 has no scan
-flip-flop with an asynchronous reset. Datapath registers have no reset. In
-test_mode the synchronizer is bypassed and the port drives the domain's reset
-directly.
+plain stage to see it). It goes low on the fourth or fifth edge after the port
+rises, so the release edge R (the first edge that samples it low) is the fifth
+or sixth. Apart from the reset synchronizers every register takes its reset
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Datapath registers have no reset. In test_mode the synchronizer is bypassed
+and the port drives the domain's reset directly.
 
 hresetn is released in step with hclk, as AHB-Lite requires, so the AHB slave
 and the register file take it directly as a synchronous reset, timed as an
@@ -350,8 +351,9 @@ What a reset of one domain alone does is given in the following table.
    * - hresetn
      - Restores the register defaults (filter held, taps adapting, STEP 8).
        clk_mod and clk_dsp load the same defaults from their own synchronized
-       copies of hresetn, 2 to 3 of their cycles after it falls. The data path
-       keeps running. After the release, hclk sends both words again.
+       copies of hresetn, on the third or fourth edge of their own clock after
+       it falls. The data path keeps running. After the release, hclk sends
+       both words again.
 
 Clock-domain crossings
 ----------------------

@@ -423,10 +423,11 @@ The stimulus is a complex tone of 3 LSB at 80.3375 MHz, bin 1170 of a
 x = s + a conj(s) is applied before a 4-bit quantizer with second-order error
 feedback, whose noise transfer function (1 - e^(j theta) z^-1)^2 has its notch
 at the IF (theta = 2 pi 70.3125 / 2250). A triangular dither of 0.25 LSB peak
-per component keeps the quantization error free of tones. After 60,000 clk_mod
-cycles at step 8, the rejection is the power in the five bins around the tone
-over the power in the five bins around its image, with a Hann window. The table
-gives the figures of ``python3 model/dfe_model_mod.py rejection`` (seed 1).
+per component keeps the quantization error free of tones. After the taps have
+adapted for 60,000 clk_mod cycles at step 8, the rejection over the next 4096
+outputs is the power in the five bins around the tone over the power in the
+five bins around its image, with a Hann window. The table gives the figures of
+``python3 model/dfe_model_mod.py rejection`` (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -450,7 +451,8 @@ gives the figures of ``python3 model/dfe_model_mod.py rejection`` (seed 1).
 With one tap, w_0 settles at 0.0004 + 0.0516j and 0.0498 + 0.0206j. With a
 single tone the taps are not unique for more than one tap, because the tone
 cannot tell w_0 conj(x[m]) from w_1 conj(x[m-1]), so a test should check the
-rejection and not the tap values. The figures vary by a few dB with the seed,
-because the image lies near the noise floor of the transform. A bench that
-runs the same stimulus through the RTL gets the same figure, and at least
-50 dB is a safe pass mark for both couplings at step 8.
+rejection and not the tap values. With the taps adapting, the figures vary
+with the dither seed from about 49 dB up, because the image lies near the
+noise floor of the transform. A bench that runs the same stimulus through the
+RTL gets the same figure, and at least 45 dB is a safe pass mark for both
+couplings at step 8.
