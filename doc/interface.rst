@@ -396,8 +396,7 @@ every other field and rule are as in release 1.0.1.
   with it, as in any other transfer.
 - hresetn returns IQ_SWAP to 0 in the register and, from the synchronized
   hresetn, in clk_dsp with the other defaults. ``rst_dsp_n`` alone leaves the
-  clk_dsp copy unchanged, and the resend after either reset carries the value
-  that reads back, as for HOLD and DECIM.
+  clk_dsp copy unchanged, as for HOLD and DECIM.
 
 CANCEL (0x008)
 --------------
@@ -529,17 +528,26 @@ Crossings and their timing
 A write to CTRL or CANCEL is registered on hclk on the edge that starts its
 OKAY cycle, and a read issued after that cycle returns the new value. The word
 then crosses to its domain and is applied there 3 to 4 cycles of that clock
-after the same edge, so it acts at most 4 fast-clock cycles after the transfer
-ends. While it crosses, another write to the same register waits. CTRL and
-CANCEL cross independently of each other.
+after the same edge, whether or not the domain is in reset, so it acts at most
+4 fast-clock cycles after the transfer ends. While it crosses, another write to
+the same register waits. CTRL and CANCEL cross independently of each other.
+
+A fast domain's own reset leaves its copy of CTRL or CANCEL unchanged. A write
+whose OKAY cycle starts before the domain's port reset falls is therefore
+applied before the release (the first edge at which the domain's reset is
+sampled low, the fifth or sixth after the port rises), and the domain runs on
+the written value from the release on. Each fast domain loads the reset
+values (HOLD 1, DECIM 0, IQ_SWAP 0 from release 1.1, FREEZE 0, STEP 8) from its
+own synchronized copy of hresetn, on the third or fourth edge of its own clock
+after hresetn falls.
 
 After hresetn ends, and again each time a fast domain leaves reset, the slave
-sends the whole CTRL or CANCEL word to that domain once more. A CTRL or CANCEL
-write that finds this resend waiting takes its place. Each fast domain
-also loads the reset values (HOLD 1, DECIM 0, IQ_SWAP 0 from release 1.1,
-FREEZE 0, STEP 8) from its own
-synchronized copy of hresetn, 2 to 3 of its cycles after hresetn falls. A fast
-domain's own reset leaves its copy of CTRL or CANCEL unchanged.
+sends the whole CTRL or CANCEL word to that domain once more. It carries the
+value that reads back, which the domain already holds. After a fast-domain
+reset the resend is registered on the hclk edge after the first one on which
+a STATUS read returns the domain's bit clear, and the domain applies it 3 to 4
+of its own cycles after that edge. A CTRL or CANCEL write that finds the
+resend waiting takes its place.
 
 A COEF write is sent only when no CTRL word is crossing, so it is judged
 against the HOLD value that was last written. clk_dsp writes the bank with a
@@ -599,12 +607,13 @@ accept every listed outcome.
        is low ends with ERROR and changes nothing but BUS_ERROR (from release
        2.1). ID, STATUS and unmapped addresses are unaffected.
    * - Port reset falling while an access waits
-     - The transfer ends with ERROR if the reset falls 4 or more hclk cycles
-       before it would otherwise end. Closer than that, it may end OKAY. A
-       CTRL or CANCEL write that ends OKAY is kept and reaches the domain by
-       the resend when the domain leaves reset. A COEF write that ends with
-       ERROR because of a clk_dsp reset may or may not have written its
-       coefficient, and writes no other.
+     - The transfer ends with ERROR if the reset falls 3 or more hclk cycles
+       before the edge that would start its OKAY cycle. Closer than that, it
+       may end OKAY. A CTRL or CANCEL write that ends OKAY crosses like any
+       other, and at the nominal clocks it is applied by the release, so
+       the domain runs on the written value from the release on. A COEF write
+       that ends with ERROR because of a clk_dsp reset may or may not have
+       written its coefficient, and writes no other.
    * - hresetn during a transfer
      - The transfer is abandoned and the registers return to their reset
        values. A COEF write that had been sent is written zero, one or two

@@ -337,17 +337,19 @@ What a reset of one domain alone does is given in the following table.
      - Clears the sample valid bits, the taps and the FIFO write side, and
        forces the modulator input to zero, so samples are dropped. The FIFO
        read side and the channel filter's input phase are flushed through a
-       synchronized copy. CANCEL keeps its value in both hclk and clk_mod.
+       synchronized copy. CANCEL keeps its value in both hclk and clk_mod,
+       and a CANCEL word that crosses during the reset is taken as usual.
        STATUS[0] is set, and CANCEL and TAPk accesses end with ERROR. After
        the release, hclk sends the CANCEL word again.
    * - rst_dsp_n
      - Clears the channel filter and the FIFO read side, and holds
        out_valid low. out_i and out_q have no reset and keep their last
-       value. The FIFO write side is flushed through a
-       synchronized copy. CTRL keeps its value in both hclk and clk_dsp, and
-       the coefficient banks keep their contents. STATUS[1] is set, and CTRL
-       and COEF accesses end with ERROR. After the release, hclk sends the
-       CTRL word again, and the engines restart at phase 0 if HOLD is 0.
+       value. The FIFO write side is flushed through a synchronized copy.
+       CTRL keeps its value in both hclk and clk_dsp, and a CTRL word that
+       crosses during the reset is taken as usual. The coefficient banks keep
+       their contents. STATUS[1] is set, and CTRL and COEF accesses end with
+       ERROR. After the release, hclk sends the CTRL word again, and the
+       engines restart at phase 0 if HOLD is 0.
    * - hresetn
      - Restores the register defaults (filter held, taps adapting, STEP 8).
        clk_mod and clk_dsp load the same defaults from their own synchronized
@@ -414,9 +416,16 @@ The handshakes follow the rules below.
   changes, and its acknowledge is the flip-flop that records the last request
   seen. That flip-flop follows the synchronizer in every cycle, in reset too,
   so the two ends stay in step whichever side is reset.
-- A receiver takes no word while its own domain is in reset. hclk therefore
-  sends the whole CTRL and CANCEL words again after hresetn ends and after it
-  sees a fast domain leave reset.
+- The CTRL and CANCEL receivers take every word that they acknowledge, in
+  their own domain's reset too, and only the synchronized hresetn returns
+  their copy to its reset value. A word lands 3 to 4 domain edges after hclk
+  registers it. That is before the release of any reset that falls after the
+  hclk edge, because the release edge R is the fifth or sixth after the port
+  rises. A CTRL or CANCEL write that ends OKAY therefore governs its domain
+  from the release on.
+- hclk sends the whole CTRL and CANCEL words again after hresetn ends and
+  after it sees a fast domain leave reset. The resend carries the value that
+  reads back, which the domain already holds.
 - The request toggles are cleared only by hresetn, on hclk directly and in the
   fast domains through their synchronized copies. A clear while a request is
   in flight can make the receiver take the same stable word once more, which
