@@ -50,13 +50,20 @@ scan_clk.
 Shift and capture
 =================
 
-A pattern is applied as follows. clk_mod and clk_dsp must run throughout, so
-that each OCC has seen scan_en high before it falls.
+A pattern is applied as follows. clk_mod and clk_dsp must run throughout,
+because each OCC opens its gate for shift and takes the capture request
+through its own synchronizer of scan_en on the functional clock.
 
 1. With scan_en low, raise test_mode while hclk and scan_clk are low. The
    gates of both OCCs close.
-2. Raise scan_en with scan_clk low, set test_occ_sel, and shift the chains on
-   scan_clk. The longest chain takes 889 cycles (8.9 us).
+2. Raise scan_en with scan_clk low and set test_occ_sel. Each OCC switches its
+   clock cell to scan_clk at once and opens its gate two or three functional
+   edges later, while scan_clk is still low. The first scan_clk rise must come
+   at least four periods of the slower of clk_mod and clk_dsp after the rise
+   of scan_en (4.1 ns at the nominal clocks), which a tester driving scan_en
+   on the scan_clk fall at 100 MHz meets. An earlier scan_clk pulse is
+   blocked whole and never cut. Then shift the chains on scan_clk. The
+   longest chain takes 889 cycles (8.9 us).
 3. With scan_clk low, drop scan_en. The selected OCC passes the fall through
    a two-stage synchronizer on its functional clock, waits 16 cycles and then
    passes exactly two functional-period pulses. The first leaves the OCC 19 to
@@ -64,8 +71,9 @@ that each OCC has seen scan_en high before it falls.
    passes no pulse.
 4. Pulse scan_clk if the hclk flip-flops are to capture.
 5. Raise scan_en with scan_clk low, no earlier than 23 functional periods
-   after its fall (20.4 ns for clk_mod, 23.4 ns for clk_dsp), and shift the
-   result out.
+   after its fall (20.4 ns for clk_mod, 23.4 ns for clk_dsp). The OCCs switch
+   back to scan_clk as in step 2, with the same delay before the first
+   scan_clk rise. Then shift the result out.
 
 The 16-cycle wait lets scan_en settle at every scan enable and clock-gate SE
 pin before the first pulse. The capture SDC bounds scan_en by one scan_clk

@@ -47,7 +47,8 @@ The selecting cell ``dfe_clock_mux`` is one ``AO22x2_ASAP7_75t_R``
 (``u_cell``), because ASAP7 has no two-input clock multiplexer. Its select
 complement comes from ``INVx1_ASAP7_75t_R`` (``u_select_inv``), which is off
 the clock path. ``dfe_clock_gate`` is one ``ICGx1_ASAP7_75t_R`` (``u_icg``)
-with its SE pin on scan_en, so that every gated bank shifts. ``u_hclk_mux`` is
+with its SE pin on scan_en, so that every gated bank shifts (the OCC gates
+also wait for a synchronized copy, as given below). ``u_hclk_mux`` is
 a ``dfe_clock_mux`` that gives the hclk flip-flops scan_clk whenever test_mode
 is 1. The floorplan gives the OCC and mux cells SLVT.
 
@@ -243,18 +244,33 @@ never exercised in capture. They keep the same bound as in func.
 On-chip clock controllers
 -------------------------
 
-Each fast clock passes through its own ``dfe_occ`` beside its pin. The select
-of the clock cell chooses scan_clk while test_mode and scan_en are 1, and the
-clock gate's enable is ``~test_mode | scan_en | pulse``. In func the gate is
-always open, and in shift it passes scan_clk. The OCC's control flip-flops run
-on the raw functional clock in every mode and are not scanned.
+Each fast clock passes through its own ``dfe_occ`` beside its pin. scan_en
+passes a two-stage ``dfe_sync`` on the raw clock (``u_scan_en_sync``, cleared
+while test_mode is 0), whose output ``scan_en_sync`` is the synchronized
+scan_en. The signals of the clock path are given in the following table.
 
-A capture request is the fall of scan_en while test_mode is 1. scan_en passes a
-two-stage ``dfe_sync`` on the raw clock (``u_scan_en_sync``, cleared while
-test_mode is 0), and the request is taken on the edge after the synchronized
-value falls, but only in the OCC that test_occ_sel selects (0 for clk_mod, 1 for
-clk_dsp). A 5-bit counter then waits 16 functional cycles and opens the gate for
-exactly two. The other OCC passes no pulse.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Pin
+     - Driven by
+   * - select of the clock cell (1 for scan_clk)
+     - ``test_mode & (scan_en | scan_en_sync)``
+   * - enable of the clock gate
+     - ``~test_mode | pulse``
+   * - SE of the clock gate
+     - ``scan_en & scan_en_sync``
+
+In func the gate is always open, and in shift it passes scan_clk. The OCC's
+control flip-flops run on the raw functional clock in every mode and are not
+scanned.
+
+A capture request is the fall of scan_en while test_mode is 1. The request is
+taken on the edge after the synchronized scan_en falls, but only in the OCC
+that test_occ_sel selects (0 for clk_mod, 1 for clk_dsp). A 5-bit counter
+then waits 16 functional cycles and opens the gate for exactly two. The other
+OCC passes no pulse.
 
 The pulse times follow from the edges of the functional clock after the fall
 of scan_en. The synchronizer passes the fall on the second edge, or on the
@@ -274,27 +290,43 @@ clk_mod) before the first pulse. In run 13 scan_en reached its last SE pin
 1.76 ns after the port at SS, with 2.93 ns of slack against the bound
 (``scripts/clocking_report.tcl``, which leaves out the spare flip-flops,
 whose SE pins are tied low).
-scan_clk stays selected until the synchronized scan_en has fallen.
-The cell therefore switches to the functional clock only while the gate is
-already closed, and no partial pulse reaches the tree. On the way back, the
-gate opens through its SE pin only while the selected clock is low.
 
-The tester must keep to the following rules in capture:
+The clock cell switches in both directions behind a closed gate, so no partial
+pulse reaches the tree. When scan_en falls, SE falls with it and closes the
+gate while scan_clk is low, and the select returns to the functional clock
+only after the synchronized scan_en has fallen. When scan_en rises, the select
+changes to scan_clk at once, and SE rises two or three functional edges later
+with the synchronized scan_en. The gate therefore opens while the cell passes
+scan_clk, which is still low. A scan_clk pulse that rises before the gate has
+opened is blocked whole, because the gate's latch holds while its clock is
+high.
 
-- scan_en changes only while scan_clk is low,
-- test_occ_sel is set during shift and held until the next shift starts,
-- the next shift starts no earlier than 23 functional periods after scan_en
+The tester must keep to the following rules in shift and capture:
+
+- clk_mod and clk_dsp run throughout, because each gate opens for shift and
+  each capture request is taken through the synchronized scan_en.
+- scan_en changes only while scan_clk is low.
+- The first scan_clk rise after scan_en rises comes at least four periods of
+  the slower of clk_mod and clk_dsp later (4.1 ns at the nominal clocks), so
+  that both gates have opened. A tester that drives scan_en on the scan_clk
+  fall at 100 MHz meets this.
+- test_occ_sel is set during shift and held until the next shift starts.
+- The next shift starts no earlier than 23 functional periods after scan_en
   falls (20.4 ns for clk_mod, 23.4 ns for clk_dsp), so that the second pulse
   has ended.
 
 ``scripts/occ_sim/run.sh`` checks each OCC in Icarus at the nominal clock
-frequencies. It counts, per capture request, the pulses on both OCC outputs,
-and checks their spacing, their width, the wait and the scan_clk pulses in
-shift. ``--broken wait`` and ``--broken pulses`` run the same checks on a copy
-with the wait or the pulse count changed, which must fail. Run on the RTL of
-run 13, it gave exactly two pulses on the selected OCC and none on the other
-for each of the four capture requests, the first 19.0 to 19.4 periods after
-the fall, and both broken copies failed.
+frequencies. It counts the pulses on both OCC outputs from each scan_en rise
+on, and checks their spacing, their width, the wait, the two pulses per
+capture request and the scan_clk pulses in shift, with none before the first
+scan_clk rise. It runs on the cells without delays and on a copy with the
+select 60 ps late, in which scan_en rises from 100 ps before to 10 ps after a
+functional clock rise in 5 ps steps. ``--broken wait``, ``--broken pulses``
+and ``--broken gate_se`` run the same checks on a copy with the wait, the
+pulse count or the gate's SE (back on scan_en alone) changed, which must fail.
+Run on the RTL of run 13, it gave exactly two pulses on the selected OCC and
+none on the other for each of the four capture requests, the first 19.0 to
+19.4 periods after the fall, and the wait and pulse copies failed.
 
 Resets
 ------
@@ -401,7 +433,8 @@ following table.
      - ``dfe_sync`` in ``dfe_mod_config`` and ``dfe_dsp_config``
    * - scan_en, to each OCC
      - synchronized level
-     - ``dfe_sync`` on the raw functional clock
+     - ``dfe_sync`` on the raw functional clock, whose output also drives the
+       OCC gate's SE pin on scan_clk in shift
 
 Every crossing path has ``set_max_delay -ignore_clock_latency`` of one
 destination period and ``set_false_path -hold``, in all three modes.
