@@ -118,8 +118,10 @@ edge. Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output drives
 The clock frequencies in the table are nominal, and the figures in this
 document hold at them. clk_mod and clk_dsp may run slower as long as clk_dsp
 stays above 13/16 of the clk_mod frequency, because the channel filter needs
-13 clk_dsp cycles for the four words that arrive in 16 clk_mod cycles. hclk
-may run at 50 to 400 MHz.
+13 clk_dsp cycles for the four words that arrive in 16 clk_mod cycles, and as
+long as each stays at least twice as fast as hclk, so that a fast domain sees
+every hresetn pulse and every handshake toggle. hclk may run at 50 to 400
+MHz.
 
 Each output sample is presented on ``out_i`` and ``out_q`` in the cycle in
 which ``out_valid`` is high. The two buses are loaded on the clk_dsp edge that
@@ -609,9 +611,10 @@ accept every listed outcome.
    * - Port reset falling while an access waits
      - The transfer ends with ERROR if the reset falls 3 or more hclk cycles
        before the edge that would start its OKAY cycle. Closer than that, it
-       may end OKAY. A CTRL or CANCEL write that ends OKAY crosses like any
-       other, and at the nominal clocks it is applied by the release, so
-       the domain runs on the written value from the release on. A COEF write
+       may end OKAY. A CTRL or CANCEL write that ends OKAY is applied 3 to 4
+       domain cycles after its OKAY edge, in reset or not, so the domain runs
+       on the written value from its release on, or from then if the release
+       comes first. A COEF write
        that ends with ERROR because of a clk_dsp reset may or may not have
        written its coefficient, and writes no other.
    * - hresetn during a transfer
