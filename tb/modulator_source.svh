@@ -96,7 +96,11 @@
   int  edges_since_release;
   int  epoch_edge;
 
+  // Random pairs throughout, for runs that keep the filter held
+  bit  mod_random;
+
   initial begin
+    mod_random = 1'b0;
     edges_since_release = 0;
     epoch_edge = -RELEASE_EDGE;
     mod_pair_count = 0;
@@ -124,7 +128,7 @@
     // Zeros between its rise and the release edge keep every allowed phase
     // equal to a delayed copy of the stream.
     next_index = epoch_edge + 1;
-    if (!rst_mod_n)
+    if (!rst_mod_n || mod_random)
       pair = random_next();
     else if (next_index >= 0 && next_index < mod_pair_count)
       pair = mod_pairs[next_index][15:0];

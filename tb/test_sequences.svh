@@ -216,7 +216,10 @@
         if (xfer_end_edge[t] >= tap_count)
           fail("tap read beyond the tap file");
       end
-      if (xfer_resp[t] == RESP_OKAY && !found)
+      if (xfer_resp[t] == RESP_OKAY && !found && expected_name == "zero")
+        fail($sformatf("TAP%0d_%s = 0x%06h, expected 0 after a clk_mod reset with FREEZE 1", tap,
+                       imaginary ? "IM" : "RE", value[23:0]));
+      else if (xfer_resp[t] == RESP_OKAY && !found)
         fail($sformatf("TAP%0d_%s = 0x%06h matches no model tap between epoch edges %0d and %0d",
                        tap, imaginary ? "IM" : "RE", value[23:0], xfer_address_edge[t], xfer_end_edge[t]));
     end
@@ -745,6 +748,97 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // Run resets, second part: a CANCEL word that lands in a clk_mod reset
+  // --------------------------------------------------------------------------
+
+  // hclk may run at 50 to 400 MHz. The resend after a fast reset comes
+  // latest at 50 MHz, so a word lost in the reset shows longest there.
+  localparam real LOWEST_AHB_PERIOD = 20.0;
+
+  // A CTRL or CANCEL word write that ends OKAY, with the port reset of its
+  // domain falling offset ns from the edge that starts the OKAY cycle. With
+  // the handshake free the write has three wait states, so that edge comes
+  // three hclk cycles after the address phase. Falls up to two cycles before
+  // it still let the write end OKAY. The clk_mod reset is held until 14
+  // cycles after the later of the fall and that edge, and the clk_dsp reset
+  // for 32 cycles, so that the bench view has the write when the port rises.
+  task automatic word_write_in_reset(bit dsp, logic [31:0] value, real offset);
+    real okay_edge;
+    xfer_clear();
+    xfer_add(dsp ? ADDR_CTRL : ADDR_CANCEL, 1'b1, value, RESP_OKAY);
+    fork
+      run_and_apply();
+      begin
+        wait (xfer_in_data_phase == 0);
+        okay_edge = $realtime + 3.0 * ahb_period;
+        #(okay_edge + offset - $realtime);
+        if (dsp) begin
+          rst_dsp_n = 1'b0;
+          repeat (32) @(posedge clk_dsp);
+          #(0.4 * dsp_period);
+          rst_dsp_n = 1'b1;
+        end
+        else begin
+          rst_mod_n = 1'b0;
+          repeat (14) @(posedge clk_mod);
+          while ($realtime < okay_edge + 14.0 * mod_period)
+            @(posedge clk_mod);
+          #(0.4 * mod_period);
+          rst_mod_n = 1'b1;
+        end
+      end
+    join
+    if (xfer_waits[0] != 3)
+      fail($sformatf("%s: %0d wait states, so the reset did not fall %0.2f ns from its OKAY edge",
+                     access_name(0), xfer_waits[0], offset));
+    wait_status(2'b00);
+  endtask
+
+  // Port falls against the OKAY edge of the write, in ns
+  localparam int  CANCEL_OFFSETS = 10;
+  localparam real CANCEL_OFFSET [CANCEL_OFFSETS] = '{-30.0, -12.0, -4.5, -3.3, -2.1, -0.9, -0.3, 0.03, 0.15, 0.3};
+
+  // The taps adapt at STEP 0 on random pairs, then a write of FREEZE 1 lands
+  // in a clk_mod reset. From the release on every tap must read 0.
+  task automatic cancel_freeze_in_reset(real offset, bit check_adapting);
+    write_cancel(1'b0, 0);
+    repeat (200) @(posedge clk_mod);
+    if (check_adapting) begin
+      xfer_clear();
+      xfer_add_read(ADDR_TAP, RESP_OKAY);
+      xfer_add_read(ADDR_TAP + 12'h004, RESP_OKAY);
+      ahb_run();
+      if (xfer_rdata[0] == 0 && xfer_rdata[1] == 0)
+        fail("TAP0 still 0 after 200 clk_mod cycles at STEP 0");
+    end
+    word_write_in_reset(1'b0, cancel_word(1'b1, 0), offset);
+    xfer_clear();
+    xfer_add(ADDR_CANCEL, 1'b0, cancel_word(1'b1, 0), RESP_OKAY);
+    ahb_run();
+    check_taps("zero");
+  endtask
+
+  // The filter stays held, so the random pairs reach no checked output.
+  // Falls earlier than 4.5 ns need hclk slower than nominal.
+  task automatic test_cancel_in_reset();
+    start_up();
+    mod_random = 1'b1;
+    set_mod_reset(1'b1);
+    wait_status(2'b00);
+
+    ahb_period = LOWEST_AHB_PERIOD;
+    for (int n = 0; n < CANCEL_OFFSETS; n++)
+      cancel_freeze_in_reset(CANCEL_OFFSET[n], n == 0);
+    ahb_period = 2.5;
+    for (int n = 2; n < CANCEL_OFFSETS; n++)
+      cancel_freeze_in_reset(CANCEL_OFFSET[n], n == 2);
+
+    mod_random = 1'b0;
+    read_registers();
+    finish(0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Run: resets against waiting coefficient writes
   // --------------------------------------------------------------------------
 
@@ -1226,6 +1320,61 @@
     wait_exact(12);
     read_registers();
     finish(80);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Run iq_swap, third part: CTRL words that land in a clk_dsp reset
+  // --------------------------------------------------------------------------
+
+  // Port falls against the OKAY edge of the write, in ns
+  localparam int  CTRL_OFFSETS = 6;
+  localparam real CTRL_OFFSET [CTRL_OFFSETS] = '{-2.1, -0.3, 0.03, 0.15, 0.29, 0.35};
+
+  // A hold lands in the reset. Nothing may come out after it while CTRL
+  // reads HOLD = 1, then a release restarts the engines.
+  task automatic ctrl_hold_in_reset(real offset, int idle_cycles);
+    bit swap;
+    swap = ctrl_shadow[3];
+    word_write_in_reset(1'b1, ctrl_swap_word(1'b1, 0, swap), offset);
+    ahb_idle(idle_cycles);
+    xfer_clear();
+    xfer_add(ADDR_CTRL, 1'b0, ctrl_swap_word(1'b1, 0, swap), RESP_OKAY);
+    ahb_run();
+    write_ctrl_swap(1'b0, 0, swap);
+    wait_exact(8);
+  endtask
+
+  // An IQ_SWAP change alone lands in the reset. The checker expects the new
+  // setting from edge 5 after the OKAY edge, so from every sample of the
+  // restart.
+  task automatic ctrl_swap_in_reset(real offset);
+    word_write_in_reset(1'b1, ctrl_swap_word(1'b0, 0, !ctrl_shadow[3]), offset);
+    wait_exact(8);
+  endtask
+
+  task automatic test_ctrl_in_reset();
+    load_stream("tone", "s8", 1'b0);
+    start_up();
+    start_epoch("tone", "s8", 1'b0);
+    prepare_file_coefs(4);
+    write_coefs(0, 47);
+    write_ctrl(1'b0, 0);
+    wait_exact(10);
+
+    // At 50 MHz, then at 400 MHz, where the resend comes before the first
+    // output of the restart
+    ahb_period = LOWEST_AHB_PERIOD;
+    for (int n = 0; n < CTRL_OFFSETS; n++) begin
+      ctrl_hold_in_reset(CTRL_OFFSET[n], 16);
+      ctrl_swap_in_reset(CTRL_OFFSET[n]);
+    end
+    ahb_period = 2.5;
+    for (int n = 1; n < CTRL_OFFSETS; n += 2) begin
+      ctrl_hold_in_reset(CTRL_OFFSET[n], 60);
+      ctrl_swap_in_reset(CTRL_OFFSET[n]);
+    end
+    read_registers();
+    finish(100);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1711,12 +1860,17 @@
   // End of a run
   // --------------------------------------------------------------------------
 
-  // Runs of two parts, and the exact outputs counted before the second
-  bit first_part_done = 1'b0;
+  // Parts of each run, those done, and the exact outputs counted before the
+  // current part
+  int parts_done = 0;
   int part_exact_start = 0;
 
-  function automatic bit two_parts(string name);
-    return name == "iq_swap" || name == "bus_error";
+  function automatic int part_count(string name);
+    if (name == "iq_swap")
+      return 3;
+    if (name == "resets" || name == "bus_error")
+      return 2;
+    return 1;
   endfunction
 
   task automatic finish(int minimum_exact);
@@ -1729,10 +1883,9 @@
                      minimum_exact));
     $display("outputs %0d, exact %0d, alignments %0d, phase %0d", output_count, exact_count,
              search_count, epoch_phase);
-    if (two_parts(test_name) && !first_part_done) begin
-      first_part_done = 1'b1;
+    parts_done = parts_done + 1;
+    if (parts_done < part_count(test_name))
       return;
-    end
     if (error_count == 0)
       $display("BENCH PASS");
     else
@@ -1740,7 +1893,7 @@
     $finish;
   endtask
 
-  // All three resets fall, so that the second part starts from the state
+  // All three resets fall, so that each later part starts from the state
   // that a run starts in. The bench's own views follow each reset as they
   // do in mid-traffic.
   task automatic restart();
@@ -1751,7 +1904,7 @@
     repeat (20) @(posedge hclk);
     #(AHB_SKEW);
     part_exact_start = exact_count;
-    $display("second part from all three resets at %0.3f ns", $realtime);
+    $display("part %0d from all three resets at %0.3f ns", parts_done + 1, $realtime);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1791,6 +1944,15 @@
 
   initial begin
     wait (run_started);
+    if (test_name == "resets") begin
+      wait (parts_done == 1);
+      restart();
+      test_cancel_in_reset();
+    end
+  end
+
+  initial begin
+    wait (run_started);
     if (test_name == "coef_reset")
       test_coef_reset();
   end
@@ -1822,9 +1984,18 @@
   initial begin
     wait (run_started);
     if (test_name == "iq_swap") begin
-      wait (first_part_done);
+      wait (parts_done == 1);
       restart();
       test_iq_swap_resets();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "iq_swap") begin
+      wait (parts_done == 2);
+      restart();
+      test_ctrl_in_reset();
     end
   end
 
@@ -1837,7 +2008,7 @@
   initial begin
     wait (run_started);
     if (test_name == "bus_error") begin
-      wait (first_part_done);
+      wait (parts_done == 1);
       restart();
       test_bus_error_resets();
     end
