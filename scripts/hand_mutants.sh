@@ -1,6 +1,6 @@
 #!/bin/bash
 # ----------------------------------------------------------------------------
-# hand_mutants.sh : hand-made mutants of the IQ_SWAP logic
+# hand_mutants.sh : hand-made mutants of the RTL
 # ----------------------------------------------------------------------------
 # Usage: scripts/hand_mutants.sh [PATCH ...]
 # With no patch named, every patch in tests/cases/mutants is run. The exit
@@ -22,8 +22,9 @@ cd "$root"
 
 # The runs that judge a mutant, one a line, stopping at the first that
 # catches it
-runs="+test=iq_swap
-+test=iq_swap_resets
+runs="+test=bus_error
++test=iq_swap
++test=resets
 +test=back_to_back +seed=1"
 
 rm -rf "$out"
