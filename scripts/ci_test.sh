@@ -32,7 +32,7 @@ signoff run signoff/monal_dfe.toml --only lock,design,bench,coverage,mutants -j 
 function_job=$!
 
 # Hand-made mutants, each to be caught
-THREADS=2 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
+THREADS=3 scripts/hand_mutants.sh > build/ci_hand_mutants.log 2>&1 &
 hand_mutants_job=$!
 
 # Mutants that no port shows proved unobservable, and broken copies refuted

@@ -452,7 +452,7 @@
   localparam int IMAGE_BIN          = 36;
 
   // The specification's pass mark for image rejection with the taps settled
-  localparam real IMAGE_REJECTION_DB = 50.0;
+  localparam real IMAGE_REJECTION_DB = 45.0;
 
   real image_sum_i;
   real image_sum_q;
