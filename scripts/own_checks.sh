@@ -112,6 +112,7 @@ check xcheck_netlist          scripts/xcheck/run.py --out "$out/xcheck" "$build/
 check occ_sim                 scripts/occ_sim/run.sh
 check_fails occ_broken_wait   scripts/occ_sim/run.sh --broken wait
 check_fails occ_broken_pulses scripts/occ_sim/run.sh --broken pulses
+check_fails occ_broken_gate_se scripts/occ_sim/run.sh --broken gate_se
 
 # ============================================================================
 # Views
