@@ -57,6 +57,8 @@ changes, and budgets. Its findings are listed in the following table.
        writes unless its own engines are held.
      - Bench run ``test=resets``: each reset alone after an odd and an even
        number of writes, with read-back and output compared with the model.
+       A word that crosses while its domain enters reset is covered by row
+       39.
    * - 4
      - The coefficient-write handshake hangs the bus when rst_dsp_n falls
        while a write waits, and a stale request writes a coefficient after
@@ -537,3 +539,51 @@ covers each. Run 14 is the change.
        The proof in ``tests/formal/bus_error`` shows that a set one edge
        late, or one without the second-edge term, returns the same bit 2 on
        every STATUS read as the patched design.
+
+8 Faults in release 2.1
+=======================
+
+Two faults were found in release 2.1 after its release. Release 2.2 (run 15)
+mends both in the RTL and is a new full layout run. They are listed in the
+following table with the test that covers each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 39
+     - A CTRL or CANCEL word that lands while its fast domain is in reset
+       is acknowledged but dropped, so the domain runs on its old copy from
+       the release until the resend. A CANCEL write of FREEZE 1 that ends
+       OKAY 0.03 ns before rst_mod_n falls leaves nonzero taps that stay
+       frozen, and a CTRL write of HOLD 1 at 100 MHz hclk lets the filter
+       output while CTRL reads held.
+     - high
+     - Each receiver takes every word that it acknowledges, in its domain's
+       reset too. Only the synchronized hresetn restores its copy.
+     - Bench run ``test=resets`` (second part): CANCEL = 0x1 ending OKAY at
+       ten offsets of the rst_mod_n fall from -30 to +0.3 ns, at 50 and 400
+       MHz hclk, with every TAPk read 0 after the reset. Bench run
+       ``test=iq_swap`` (third part): HOLD 1 and an IQ_SWAP change against
+       rst_dsp_n. Hand-made mutants 16 and 17 put the drop back in each
+       receiver.
+   * - 40
+     - At the scan_en rise after a capture, the OCC gate's SE and the
+       clock cell's select both follow scan_en with no order between them.
+       If SE arrives first, a functional edge passes the open gate and the
+       select cuts it short, so a runt pulse reaches the domain while its
+       flip-flops are entering shift.
+     - high
+     - The gate's SE is scan_en AND the OCC's synchronized scan_en, so the
+       select has taken scan_clk two or three functional edges before the
+       gate opens. The first scan_clk rise comes at least four periods of
+       the slower fast clock after scan_en rises.
+     - OCC simulation with 60 ps on the select path, scan_en swept from
+       100 ps before to 10 ps after a functional rise, pulses counted from
+       the scan_en rise on. The broken copy ``gate_se`` (SE on scan_en)
+       must fail.

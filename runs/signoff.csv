@@ -1,18 +1,18 @@
 name,figure,value
 monal_dfe,bench_dsp_cycles_per_output,13.981
-monal_dfe,cell_area_um2,7716.73
+monal_dfe,cell_area_um2,7722.12
 monal_dfe,core_area_um2,16507.5
 monal_dfe,die_area_um2,17070.7
-monal_dfe,excepted_endpoints,24521
+monal_dfe,excepted_endpoints,24489
 monal_dfe,exceptions,31
-monal_dfe,hold_slack_ns,0.010956
+monal_dfe,hold_slack_ns,0.010247
 monal_dfe,max_delays_ns,30.7184
 monal_dfe,period_ns,0.88888
-monal_dfe,power_mw,61.7181
-monal_dfe,setup_slack_ns,0.016622
-monal_dfe,synth_cells,50453
-monal_dfe,timed_endpoints,45788
-monal_dfe,wire_length_um,207751
+monal_dfe,power_mw,61.7014
+monal_dfe,setup_slack_ns,0.021101
+monal_dfe,synth_cells,50488
+monal_dfe,timed_endpoints,45797
+monal_dfe,wire_length_um,207617
 monal_dfe-bus_error,bench_dsp_cycles_per_output,13.981
 monal_dfe-bus_error,cell_area_um2,7716.73
 monal_dfe-bus_error,core_area_um2,16507.5
