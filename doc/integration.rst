@@ -15,11 +15,12 @@ its modulator. The modulator fills the notch at the block's south-west corner
 and abuts both inner edges of the notch, where the modulator data and clk_mod
 enter. This note gives what the chip needs to place, supply, clock and test
 the block. The ports and registers are specified in the interface document,
-and the on-chip clock controllers in the OCC note. Figures are from run 13,
-the full build of release 2.0 from its RTL, and name how they were measured,
-unless stated otherwise. Release 2.0 has the IQ_SWAP bit of CTRL in its RTL,
-keeps release 1.x's outline, pins, SRAM places and power grid, and carries
-39 groups of spare cells.
+and the on-chip clock controllers in the OCC note. Figures are from run 15,
+the full build of release 2.2 from its RTL, and name how they were measured,
+unless stated otherwise. Release 2.2 has the IQ_SWAP bit of CTRL and the
+BUS_ERROR bit of STATUS in its RTL, keeps release 1.x's outline, pins, SRAM
+places and power grid, and carries 39 groups of spare cells, none of them
+used.
 
 Hand-off views
 ==============
@@ -74,7 +75,7 @@ following table.
 
 The kit has one set of extraction rules, so one SPEF serves the slow, typical
 and fast corners. The sign-off run extracts each corner again from the final
-database, and in run 13 its three files matched ``6_final.spef`` apart from
+database, and in run 15 its three files matched ``6_final.spef`` apart from
 the date (``scripts/spef_compare.sh``). The source constraints are
 ``constraints/common.sdc`` with ``constraints/func.sdc``, ``shift.sdc`` or
 ``capture.sdc``.
@@ -130,7 +131,7 @@ pins are given in the following table. Each pin lies wholly inside the die,
 The block holds eight SRAMs, one sample bank and one coefficient bank for each
 channel engine. They stand in one column against the east edge, in R0, as
 given in the following table (lower-left corners from the DEF). Each is
-14.630 x 6.000 um. In run 13 the two SRAMs of a pair are 0.048 um apart,
+14.630 x 6.000 um. In run 15 the two SRAMs of a pair are 0.048 um apart,
 which leaves one M4 track between them.
 
 .. list-table::
@@ -174,12 +175,12 @@ data. Its data window of 60 to 310 ps counts from this block's mean clk_mod
 arrival at its registers, so the modulator's launch latency behind its clk_mod
 output must match that arrival, as the port timing section gives it.
 
-The clock figures are given in the following table. Insertion and skew are
-late arrivals at every register and SRAM clock pin of the clock, including
-the OCC's control flip-flops (``scripts/clock_report.tcl`` for clk_mod and
-clk_dsp, ``scripts/clocking_report.tcl`` for hclk). The mean arrival is the
-reference of the port budgets, taken midway between early and late arrival
-as the SDC takes it (``scripts/clocking_report.tcl``).
+The clock figures of run 15 are given in the following table. Insertion and
+skew are late arrivals at every register and SRAM clock pin of the clock,
+including the OCC's control flip-flops (``scripts/clock_report.tcl`` for
+clk_mod and clk_dsp, ``scripts/clocking_report.tcl`` for hclk). The mean
+arrival is the reference of the port budgets, taken midway between early and
+late arrival as the SDC takes it (``scripts/clocking_report.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -191,39 +192,39 @@ as the SDC takes it (``scripts/clocking_report.tcl``).
      - Mean arrival (ps)
    * - clk_mod
      - SS
-     - 269.5 to 291.2
-     - 21.8
-     - 258.2
+     - 268.2 to 291.2
+     - 23.0
+     - 258.5
    * - clk_mod
      - FF
-     - 158.1 to 185.4
-     - 27.4
-     - 155.9
+     - 156.7 to 185.1
+     - 28.4
+     - 156.2
    * - clk_dsp
      - SS
-     - 243.2 to 272.2
-     - 29.0
-     - 232.2
+     - 239.0 to 269.5
+     - 30.5
+     - 227.8
    * - clk_dsp
      - FF
-     - 147.2 to 170.1
-     - 23.0
-     - 143.5
+     - 144.1 to 172.0
+     - 27.9
+     - 141.0
    * - hclk
      - SS
-     - 190.2 to 199.7
+     - 187.5 to 195.1
+     - 7.6
+     - 177.2
+   * - hclk
+     - FF
+     - 113.4 to 123.0
      - 9.5
-     - 180.3
-   * - hclk
-     - FF
-     - 114.2 to 124.6
-     - 10.4
-     - 110.7
+     - 109.3
 
 The specification limits insertion to 350 ps and skew to 80 ps for clk_mod and
 clk_dsp at SS, and the datasheet's clocking section derives the budget. The
 OCC's nine control flip-flops in each fast domain run on the raw clock. Their
-clock arrives 282.7 to 282.9 ps (clk_mod) and 257.8 to 258.0 ps (clk_dsp)
+clock arrives 282.3 to 282.6 ps (clk_mod) and 259.4 to 259.9 ps (clk_dsp)
 after the pin at SS, inside both limits, and they do not exchange data with
 the modulator or the port registers.
 
@@ -232,11 +233,11 @@ Port timing
 
 Every input is modelled as driven by ``BUFx4_ASAP7_75t_R`` and every output
 as loaded with 5 fF. The budgets count from the mean clock arrival above (the
-SDC's reference pin), so the modulator data must change between 318 and
-568 ps after the launching clk_mod edge at the pin at SS, and between 216 and
-466 ps at FF (run 13's mean arrivals of 258.2 and 155.9 ps). The slack of
-each interface in the func mode is given in the following table. A positive
-slack is margin that the chip may use beyond the budget.
+SDC's reference pin), so the modulator data must change between 318.5 and
+568.5 ps after the launching clk_mod edge at the pin at SS, and between 216.2
+and 466.2 ps at FF (run 15's mean arrivals of 258.5 and 156.2 ps). The slack
+of each interface in the func mode in run 15 is given in the following table.
+A positive slack is margin that the chip may use beyond the budget.
 
 .. list-table::
    :header-rows: 1
@@ -250,51 +251,51 @@ slack is margin that the chip may use beyond the budget.
      - Hold FF (ps)
    * - ``mod_*``
      - input 60 to 310 ps, clk_mod
-     - +281.0
-     - +423.1
-     - +163.6
-     - +93.7
+     - +270.7
+     - +418.5
+     - +156.8
+     - +95.0
    * - ``out_*``
      - output 460 ps, clk_dsp
-     - +331.1
-     - +432.4
-     - +93.4
-     - +44.2
+     - +380.8
+     - +454.5
+     - +91.4
+     - +43.4
    * - AHB-Lite inputs
      - input 1,250 ps, hclk
-     - +806.5
-     - +997.6
-     - +143.5
-     - +59.2
+     - +799.8
+     - +998.4
+     - +145.2
+     - +61.7
    * - AHB-Lite outputs
      - output 1,250 ps, hclk
-     - +999.1
-     - +1084.0
-     - +114.0
-     - +57.7
+     - +1006.9
+     - +1088.3
+     - +109.3
+     - +55.4
    * - ``hresetn``
      - input 1,250 ps, hclk
-     - +286.8
-     - +578.2
-     - +237.3
-     - +107.4
+     - +277.1
+     - +573.5
+     - +284.2
+     - +127.2
    * - ``rst_mod_n``, ``rst_dsp_n``
      - asynchronous, one period of the domain
-     - +799.8
-     - +842.1
+     - +812.3
+     - +850.4
      - none
      - none
 
 The scan and test ports are timed at 100 MHz in the shift and capture modes,
 as given in the OCC note. Every port meets hold in every mode at SS and FF.
 The scan inputs hold into the first flip-flops of their chains with
-+28.2 ps at SS and +11.0 ps at FF in the func mode, and the scan outputs with
-+84.0 and +35.2 ps.
++22.6 ps at SS and +16.5 ps at FF in the func mode, and the scan outputs with
++82.4 and +34.9 ps.
 
 The figures come from ``scripts/port_report.tcl`` on the final database of
-run 13 with its SPEF, one corner loaded in each session, in the func mode for
+run 15 with its SPEF, one corner loaded in each session, in the func mode for
 the table and in all three modes for hold. The smallest port hold in any mode
-is +11.0 ps, on the scan inputs at FF in func and capture.
+is +16.5 ps, on the scan inputs at FF in func and capture.
 
 Margin for the block's arcs
 ===========================
@@ -345,24 +346,18 @@ that the mode gives it. The kinds of arc are:
 - Output, early: how much earlier than the view's clock-to-output delay the
   port can change. The view holds only the longest timing, so this also
   contains the block's own spread between shortest and longest timing
-  (20.9 ps on ``out_valid`` at SS in run 13 without the derates, 16.5 ps of
+  (19.0 ps on ``out_valid`` at SS in run 15 without the derates, 14.5 ps of
   it in the clock path), and the chip must subtract it for hold at its
   receiving register.
 - Tree, early and late: the decrease of the shortest and the increase of the
   longest clock insertion.
 
-Transitions are not derated. In run 13 the block's own output transitions
-are slower than the view's by at most 1.91 ps (``out_i[7]`` at SS, in every
+Transitions are not derated. In run 15 the block's own output transitions
+are slower than the view's by at most 1.97 ps (``out_i[12]`` at SS, in every
 mode), because the delay calculation on the routed port net gives a slower
 waveform than the driver's table at the same load.
 
-Release 2.1's views (run 14) give the margins of the tables below to within
-0.02 ps, except on the AHB interface, where the flag's logic adds to
-hclk's own paths and the setup margin is up to 1.48 ps larger (39.36
-against 37.88 ps in func at SS) and the early output margin up to 0.15 ps
-larger.
-
-The figures in the following tables are those of run 13's hand-off views,
+The figures in the following tables are those of run 15's hand-off views,
 which ``scripts/check_liberty.tcl`` wrote to
 ``reports/view_margin_MODE_CORNER.txt`` in the project's checks of that
 build. A cell reads "none" where the interface has no such arc in that mode.
@@ -382,38 +377,38 @@ in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 22.39 / 15.88 / 12.35
-     - 22.84 / 16.18 / 12.60
+     - 23.11 / 16.40 / 12.76
+     - 23.57 / 16.70 / 13.00
      - none
      - none
-     - 11.52 / 8.53 / 6.93
-     - 14.36 / 10.60 / 8.72
+     - 11.49 / 8.49 / 6.88
+     - 14.35 / 10.60 / 8.71
    * - out
      - none
      - none
-     - 21.32 / 15.33 / 12.04
-     - 39.58 / 27.35 / 20.92
-     - 10.62 / 8.00 / 6.53
-     - 13.07 / 9.72 / 8.04
+     - 18.92 / 13.79 / 11.02
+     - 38.41 / 26.50 / 20.39
+     - 10.37 / 7.79 / 6.35
+     - 13.19 / 9.80 / 8.11
    * - AHB
-     - 37.88 / 26.46 / 20.06
-     - 31.46 / 21.75 / 16.50
-     - 17.44 / 12.67 / 10.13
-     - 36.39 / 25.41 / 19.12
-     - 8.24 / 6.11 / 4.96
-     - 9.46 / 7.15 / 5.96
+     - 38.99 / 26.69 / 20.02
+     - 32.22 / 22.32 / 16.97
+     - 17.23 / 12.47 / 9.95
+     - 36.05 / 25.28 / 18.84
+     - 8.23 / 6.11 / 4.98
+     - 9.47 / 7.14 / 5.93
    * - reset
-     - 16.07 / 12.06 / 9.97
+     - 15.66 / 11.77 / 9.74
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 21.84 / 15.44 / 11.97
-     - 22.68 / 15.98 / 12.39
-     - 22.21 / 16.12 / 12.86
-     - 40.07 / 27.87 / 22.04
+     - 21.58 / 15.23 / 11.79
+     - 22.41 / 15.75 / 12.20
+     - 22.25 / 16.16 / 12.89
+     - 40.10 / 27.56 / 21.83
      - none
      - none
 
@@ -432,40 +427,40 @@ scan_clk, is given in the following table, as SS / TT / FF in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 24.65 / 17.70 / 13.96
-     - 25.14 / 18.03 / 14.22
+     - 25.41 / 18.26 / 14.39
+     - 25.90 / 18.59 / 14.65
      - none
      - none
-     - 14.01 / 10.35 / 8.52
-     - 14.36 / 10.60 / 8.72
+     - 14.00 / 10.34 / 8.50
+     - 14.35 / 10.60 / 8.71
    * - out
      - none
      - none
-     - 23.42 / 17.04 / 13.54
-     - 42.29 / 29.58 / 22.77
-     - 12.74 / 9.44 / 7.79
-     - 13.07 / 9.69 / 8.01
+     - 21.06 / 15.53 / 12.54
+     - 41.17 / 28.76 / 22.26
+     - 12.82 / 9.52 / 7.88
+     - 13.19 / 9.80 / 8.11
    * - AHB
-     - 40.06 / 28.22 / 21.59
-     - 33.75 / 23.60 / 18.12
-     - 19.66 / 14.45 / 11.68
-     - 39.25 / 27.73 / 21.03
+     - 41.26 / 28.53 / 21.63
+     - 34.55 / 24.21 / 18.63
+     - 19.53 / 14.34 / 11.58
+     - 39.06 / 27.74 / 20.87
      - none
      - none
    * - reset
-     - 53.43 / 37.44 / 28.77
+     - 50.74 / 35.76 / 27.79
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 24.09 / 17.26 / 13.58
-     - 24.98 / 17.83 / 14.01
-     - 24.51 / 17.97 / 14.48
-     - 43.01 / 30.28 / 24.01
-     - 10.57 / 7.98 / 6.59
-     - 16.24 / 12.40 / 10.32
+     - 23.87 / 17.09 / 13.83
+     - 24.74 / 17.64 / 13.86
+     - 24.58 / 18.05 / 14.55
+     - 43.12 / 30.03 / 23.86
+     - 10.66 / 8.07 / 6.70
+     - 16.42 / 12.59 / 10.52
 
 The margin in the capture mode is given in the following table, as SS / TT /
 FF in ps.
@@ -482,40 +477,40 @@ FF in ps.
      - Tree, early
      - Tree, late
    * - mod
-     - 22.39 / 15.88 / 12.35
-     - 22.84 / 16.18 / 12.60
+     - 23.11 / 16.40 / 12.76
+     - 23.57 / 16.70 / 13.00
      - none
      - none
-     - 11.52 / 8.53 / 6.93
-     - 14.36 / 10.60 / 8.72
+     - 11.49 / 8.49 / 6.88
+     - 14.35 / 10.60 / 8.71
    * - out
      - none
      - none
-     - 21.32 / 15.33 / 12.04
-     - 39.58 / 27.35 / 20.92
-     - 10.62 / 8.00 / 6.53
-     - 13.07 / 9.72 / 8.04
+     - 18.92 / 13.79 / 11.02
+     - 38.41 / 26.50 / 20.39
+     - 10.37 / 7.79 / 6.35
+     - 13.19 / 9.80 / 8.11
    * - AHB
-     - 40.06 / 28.22 / 21.59
-     - 31.46 / 21.75 / 16.50
-     - 19.66 / 14.45 / 11.68
-     - 39.25 / 27.73 / 21.03
+     - 41.26 / 28.53 / 21.63
+     - 32.22 / 22.32 / 16.97
+     - 19.53 / 14.34 / 11.58
+     - 39.06 / 27.74 / 20.87
      - none
      - none
    * - reset
-     - 51.17 / 35.62 / 27.16
+     - 48.44 / 33.90 / 26.16
      - none
      - none
      - none
      - none
      - none
    * - test
-     - 88.45 / 66.03 / 54.02
-     - 32.76 / 23.16 / 17.91
-     - 22.21 / 16.12 / 12.86
-     - 40.07 / 27.87 / 22.04
-     - 10.57 / 7.98 / 6.59
-     - 11.97 / 9.16 / 7.72
+     - 94.52 / 71.62 / 58.70
+     - 32.15 / 22.89 / 17.90
+     - 22.25 / 16.16 / 12.89
+     - 40.10 / 27.56 / 21.83
+     - 10.66 / 8.07 / 6.70
+     - 12.09 / 9.26 / 7.80
 
 Power
 =====
@@ -546,7 +541,7 @@ and M5 every 10.8 um (1.2 um over the SRAMs), and the cell rails on M1 and M2.
      - 1.080 to 144.936
 
 The chip's grid must reach every strap from M9 through its own via stacks.
-The sign-off run of run 13 found a worst static drop of 14.9 mV (2.13%) on
+The sign-off run of run 15 found a worst static drop of 14.9 mV (2.13%) on
 VDD and 14.8 mV (2.11%) on VSS, both at the coefficient SRAM of engine 3 in
 the north-east corner, with ideal supplies on the M8 pins. It took the 0.7 V
 supply, the workload's power at TT (61.7 mW, or 88 mA) and each SRAM at
@@ -593,13 +588,13 @@ included. Outputs are open. Every register of the block lies within 20 um
 with their places and orientations, and the nearest ungated leaf net of
 clk_mod, clk_dsp and hclk with its distance.
 
-In run 13 the 39 groups hold 663 cells, 17 in each, with 83.587 um2 of cell
+In run 15 the 39 groups hold 663 cells, 17 in each, with 83.587 um2 of cell
 area (the masters' area summed over the spare instances of the final
 database). The plan that ``scripts/check_spares.tcl`` recomputes equals
 ``reports/3_1_spares.rpt``, and on the final database no spare lies more
-than 2.48 um outside its group's footprint (``spare_g36_nand1``, against a
-limit of 4.0 um). The farthest of the 6,429 registers from its nearest group
-is ``u_mod_path.u_halfband2.pair_i[5][5]``, 15.3 um from ``spare_g14``. The
+than 2.16 um outside its group's footprint (``spare_g20_buf1``, against a
+limit of 4.0 um). The farthest of the 6,430 registers from its nearest group
+is ``u_mod_path.u_lms.g_tap[2].weight_re[20]``, 15.3 um from ``spare_g09``. The
 check passed after the clock tree and on the final database, and its five
 broken copies failed. The nearest ungated leaves are summarized in the
 following table, with distances from the group's box to the nearest pin of
@@ -614,24 +609,24 @@ the leaf net, as the spare list and the check give them.
      - Groups within 20 um of an ungated leaf
      - Farthest group from an ungated leaf (um)
    * - clk_mod
-     - 399
-     - 216
-     - 22
-     - 81.2 (``spare_g25``)
+     - 393
+     - 214
+     - 23
+     - 80.8 (``spare_g25``)
    * - clk_dsp
-     - 325
+     - 328
      - 4
      - 26
-     - 73.2 (``spare_g05``)
+     - 72.4 (``spare_g05``)
    * - hclk
      - 32
      - 16
      - 5
-     - 170.4 (``spare_g25``)
+     - 167.0 (``spare_g25``)
 
 A group far from a clock's leaves stands in another domain's area.
 ``spare_g25``, in the south-east corner, is 13.9 um from a clk_dsp leaf, and
-``spare_g05``, on the west edge above the notch, is 9.5 um from a clk_mod
+``spare_g05``, on the west edge above the notch, is 10.0 um from a clk_mod
 leaf. For a change on hclk logic, ``spare_g23`` and ``spare_g33`` on the
 north edge sit on an ungated hclk leaf (0.0 um).
 
@@ -646,13 +641,12 @@ list (``SPARES_USED``, ``--used``): a listed spare flop must be on its own
 domain's chain with its SE on scan_en, an unlisted spare on a chain still
 fails, and only the unlisted spares are held to the unused rules. Each used
 spare flop is an added sink of the clock tree in the change's sign-off
-configuration. Release 2.1 (run 14) uses twelve cells of ``spare_g33``
-(``eco/bus_error/used_spares.txt``), and its spare list marks them.
+configuration. Release 2.2 uses no spare.
 
-Limits of the run 13 views
+Limits of the run 15 views
 ==========================
 
-The run 13 views hold the following points, which the chip can rely on:
+The run 15 views hold the following points, which the chip can rely on:
 
 - The LEF abstract gives the L outline as an ``OVERLAP`` polygon and
   obstructs M1 to M8 over the L only. The notch is free on every layer, and

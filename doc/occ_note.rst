@@ -15,7 +15,7 @@ Monal-DFE has two on-chip clock controllers (OCCs), ``u_occ_mod`` on clk_mod
 clock pin and feeds its domain's whole tree. Every scan flip-flop is reached
 through one of the two OCCs or through the hclk mux ``u_hclk_mux``, which gives
 the hclk flip-flops scan_clk whenever test_mode is 1. The figures below are
-from the final netlist and database of run 13, the full build of release 2.0.
+from the final netlist and database of run 15, the full build of release 2.2.
 
 Test ports
 ==========
@@ -78,7 +78,7 @@ through its own synchronizer of scan_en on the functional clock.
 The 16-cycle wait lets scan_en settle at every scan enable and clock-gate SE
 pin before the first pulse. The capture SDC bounds scan_en by one scan_clk
 period (10 ns) from its launching edge, against at least 16.9 ns to the first
-pulse on clk_mod. In run 13 scan_en reached its last SE pin 1.76 ns after the
+pulse on clk_mod. In run 15 scan_en reached its last SE pin 1.76 ns after the
 port at SS. Paths between clk_mod and clk_dsp are never exercised in capture,
 because only one OCC fires.
 
@@ -118,15 +118,15 @@ of theirs, the clock included, is tied low.
      - yes
    * - 7
      - hclk (scan_clk in capture)
-     - 280, and 281 from release 2.1 (run 14)
-     - no
+     - 281
+     - yes
 
 Scan port timing
 ================
 
 The shift mode times every port at 100 MHz, with budgets of 5 ns after the
-mean scan_clk arrival at the block's flip-flops (296.4 ps at SS and 182.2 ps
-at FF). The slack is given in the following table.
+mean scan_clk arrival at the block's flip-flops (295.8 ps at SS and 182.1 ps
+at FF). The slack in run 15 is given in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -137,42 +137,42 @@ at FF). The slack is given in the following table.
      - Hold SS (ps)
      - Hold FF (ps)
    * - scan_in[3:0]
-     - +4452.4
-     - +4575.3
-     - +54.6
-     - +16.3
+     - +4453.9
+     - +4575.2
+     - +47.8
+     - +23.3
    * - scan_in[6:4]
-     - +4487.4
-     - +4562.3
-     - +35.3
-     - +13.0
+     - +4493.6
+     - +4589.0
+     - +31.8
+     - +20.0
    * - scan_in[7]
-     - +4349.6
-     - +4514.4
-     - +209.3
-     - +99.7
+     - +4357.6
+     - +4518.1
+     - +201.8
+     - +96.0
    * - scan_out[3:0]
-     - +4493.9
-     - +4591.2
-     - +122.5
-     - +64.1
+     - +4490.9
+     - +4588.8
+     - +129.5
+     - +67.0
    * - scan_out[6:4]
-     - +4528.2
-     - +4611.9
-     - +71.6
-     - +29.9
+     - +4532.1
+     - +4612.8
+     - +67.7
+     - +28.0
    * - scan_out[7]
-     - +4606.7
-     - +4657.0
-     - +70.1
-     - +31.3
+     - +4609.7
+     - +4659.2
+     - +67.5
+     - +29.3
    * - test_occ_sel
-     - +389.5
-     - +588.3
+     - +385.5
+     - +576.2
      - none
      - none
 
-In capture, scan_en has +2929.4 ps of setup slack and +165.3 ps of hold slack
+In capture, scan_en has +2934.8 ps of setup slack and +168.4 ps of hold slack
 at SS against its bounds. The budgets let each input change at the rising edge
 of scan_clk, so an input driven on the falling edge has about 5 ns more hold
 margin than the table gives.
@@ -181,22 +181,22 @@ What was run
 ============
 
 The chain table comes from ``scripts/check_chains.tcl`` on the final database
-of run 13 and from the shift simulation ``scripts/shift_sim/run.py`` on its
+of run 15 and from the shift simulation ``scripts/shift_sim/run.py`` on its
 final netlist. That simulation flushed every chain with the length and
-inversion that the trace gives. Its copies with two scan inputs swapped,
-with one tied, with a flip-flop taken off chain 2 and with a spare flip-flop
-put into chain 4 failed. The pulse figures come from
-``scripts/occ_sim/run.sh``, which simulates the OCC RTL of release 2.0 with
-the kit's cell models. It gave two pulses per
-request on the selected OCC, the first 19.0 to 19.4 periods after the fall,
-and none on the other, and its two broken copies failed. The timing
-figures are from timing sessions on the final database with its SPEF, one
-corner loaded in each. ``scripts/clocking_report.tcl`` gave the scan_en
-figures with the capture SDC, with the tied SE pins of the spare flip-flops
-left out. The scan port
-table and the mean scan_clk arrival come from ``scripts/scan_port_report.tcl``
-with the shift SDC, which takes the worst path of each group of ports and
-fails when a group has no checked path (it fails with scan_in[7]
-disconnected). The sign-off run of run 13 passed, with its gate-level
-simulation of the testbench's scan-capture test on files.synth and on the
-final netlist. No ATPG run has been made.
+inversion that the trace gives. Its copies with two scan inputs swapped, with
+one tied, with a flip-flop taken off chain 2 and with a spare flip-flop put
+into chain 4 failed. The pulse figures come from ``scripts/occ_sim/run.sh``,
+which simulates the OCC RTL of release 2.2 with the kit's cell models. It gave
+two pulses per request on the selected OCC and none on the other, the first
+19.6 to 20.0 periods after the fall. No pulse came before the first scan_clk
+rise after scan_en rose, also with the select 60 ps late, and its three broken
+copies failed. The timing figures are from timing sessions on the final
+database with its SPEF, one corner loaded in each.
+``scripts/clocking_report.tcl`` gave the scan_en figures with the capture SDC,
+with the tied SE pins of the spare flip-flops left out. The scan port table
+and the mean scan_clk arrival come from ``scripts/scan_port_report.tcl`` with
+the shift SDC, which takes the worst path of each group of ports and fails
+when a group has no checked path (it fails with scan_in[7] disconnected). The
+sign-off run of run 15 passed, with its gate-level simulation of the
+testbench's scan-capture test on files.synth and on the final netlist. No ATPG
+run has been made.
