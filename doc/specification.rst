@@ -82,10 +82,11 @@ Characteristics
 ===============
 
 The block's main characteristics are given in the following table, with the
-figures of run 13, the full build of release 2.0 from its RTL. Release 2.0
-adds CTRL IQ_SWAP and 39 groups of spare cells and keeps release 1.x's
-outline. Power and IR drop rest on the SRAMs' typical-only model and are
-estimates. The clocking figures are given in the clocking section.
+figures of run 15, the full build of release 2.2 from its RTL. Release 2.2
+has CTRL IQ_SWAP and STATUS BUS_ERROR in its RTL, carries 39 groups of spare
+cells, none of them used, and keeps release 1.x's outline. Power and IR drop
+rest on the SRAMs' typical-only model and are estimates. The clocking figures
+are given in the clocking section.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +94,7 @@ estimates. The clocking figures are given in the clocking section.
 
    * - Characteristic
      - Specification
-     - Run 13
+     - Run 15
      - Measured by
    * - Technology and corners
      - ASAP7, setup at SS (0.63 V, 100 C), hold also at FF, 5% OCV
@@ -105,7 +106,7 @@ estimates. The clocking figures are given in the clocking section.
      - RTL parameter
    * - Cells after synthesis / placed
      - about 50,000
-     - 50,453 / 53,466, the 663 spare cells included
+     - 50,488 / 53,563, the 663 spare cells included
      - sign-off
    * - SRAMs
      - eight single-port 64x28
@@ -113,7 +114,7 @@ estimates. The clocking figures are given in the clocking section.
      - sign-off
    * - Standard-cell area
      - 
-     - 7,716.7 um2, the spare cells included
+     - 7,722.1 um2, the spare cells included
      - sign-off
    * - Outline (bounding box, notch)
      - L, notch 40% of the width and 35% of the height
@@ -121,7 +122,7 @@ estimates. The clocking figures are given in the clocking section.
      - sign-off
    * - Utilization of the rows
      - 53% at the start
-     - 53.1% at the start, 60.0% after routing
+     - 53.1% at the start, 60.1% after routing
      - floorplan and final stages
    * - SLVT share of cells
      - 25% at most
@@ -129,11 +130,11 @@ estimates. The clocking figures are given in the clocking section.
      - ``scripts/clock_report.tcl``
    * - Setup slack at SS, func and capture / shift
      - 0 or more
-     - +16.6 / +389.5 ps
+     - +21.1 / +385.5 ps
      - sign-off
    * - Hold slack, worst corner, func / shift / capture
      - 0 or more
-     - +11.0 / +11.8 / +11.0 ps, at FF
+     - +10.2 / +10.2 / +10.2 ps, at FF
      - sign-off
    * - Static IR drop per rail, each SRAM at 2 mW
      - 3% at most
@@ -149,7 +150,7 @@ estimates. The clocking figures are given in the clocking section.
      - sign-off, bench
    * - Scan chains
      - one capture domain each
-     - 8 chains of 280 to 889 flip-flops (281 to 889 from release 2.1)
+     - 8 chains of 281 to 889 flip-flops
      - ``scripts/check_chains.tcl``
 
 .. include:: spec/modulator_path.rst

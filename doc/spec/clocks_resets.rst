@@ -106,7 +106,7 @@ OCC, 250 ps to the tree and leaves 30 ps. The OCC's functional path is
 therefore exactly one selecting cell and one clock gate, and the tree is built
 of SLVT buffers from a root beside the pin.
 
-The budget and the figures of run 13 are given in the following table. They
+The budget and the figures of run 15 are given in the following table. They
 are late arrivals of the rising edge with extracted parasitics and the
 variation above. The OCC, tree and total figures come from
 ``scripts/clock_report.tcl`` on the final database, the OCC figure at the
@@ -124,60 +124,62 @@ clock gate's output. The selecting cell's share comes from
      - clk_dsp FF
    * - OCC, port to clock gate output
      - 70
-     - 99.1
-     - 97.8
-     - 51.7
-     - 50.9
+     - 99.2
+     - 94.9
+     - 51.8
+     - 49.8
    * - of which the selecting cell
      - 
-     - 35.0
-     - 34.3
-     - 20.1
+     - 34.9
+     - 34.1
+     - 20.0
      - 19.8
    * - Tree, gate output to the latest pin
      - 250
-     - 192.1
-     - 174.4
-     - 133.7
-     - 119.2
+     - 192.0
+     - 174.6
+     - 127.4
+     - 115.6
    * - Insertion, port to the latest pin
      - 350
      - 291.2
-     - 272.2
-     - 185.4
-     - 170.1
+     - 269.5
+     - 185.1
+     - 172.0
    * - Margin
      - 30
      - 58.8
-     - 77.8
+     - 80.5
      - 
      - 
    * - Skew
      - 80
-     - 21.8
-     - 29.0
-     - 27.4
      - 23.0
+     - 30.5
+     - 28.4
+     - 27.9
 
-The OCC takes 28 to 29 ps more than its share, and two thirds of its delay is
-the clock gate. The tree takes 58 ps (clk_mod) and 76 ps (clk_dsp) less than
-its share, so the insertion keeps 58 ps of margin or more. hclk has no limit
-of its own. In run 13 it left ``u_hclk_mux`` 54.0 ps after its port and
-reached its flip-flops 190.2 to 199.7 ps after the port at SS (skew 9.5 ps),
-and 114.2 to 124.6 ps at FF (skew 10.4 ps), as ``scripts/clocking_report.tcl``
-gives them.
+The OCC takes 25 to 29 ps more than its share, and two thirds of its delay is
+the clock gate. The tree takes 58 ps (clk_mod) and 75 ps (clk_dsp) less than
+its share, so the insertion keeps 58 ps of margin or more. At FF the latest
+pins of both clocks are the OCC's control flip-flops, which are not behind
+the clock gate, so there the insertion is more than the OCC and the tree
+together. hclk has no limit of its own. In run 15 it left ``u_hclk_mux``
+51.1 ps after its port and reached its flip-flops 187.5 to 195.1 ps after the
+port at SS (skew 7.6 ps), and 113.4 to 123.0 ps at FF (skew 9.5 ps), as
+``scripts/clocking_report.tcl`` gives them.
 
 The OCC's own control flip-flops run on the raw clock ahead of the OCC, so
 they are not sinks of its tree. They exchange data only with their own OCC's
 cells and the test ports, never with the modulator. Their clock arrives
-282.7 to 282.9 ps (clk_mod) and 257.8 to 258.0 ps (clk_dsp) after the port at
-SS in run 13, and the insertion and skew figures above include them.
+282.3 to 282.6 ps (clk_mod) and 259.4 to 259.9 ps (clk_dsp) after the port at
+SS in run 15, and the insertion and skew figures above include them.
 
 The data ports are budgeted from the mean clock arrival at the registers of
 their clock (the SDC's reference pin). That mean is the latency that the
-modulator's launch must match. The sign-off run of run 13 measured it,
+modulator's launch must match. The sign-off run of run 15 measured it,
 midway between early and late arrival, as given in the following table. The
-offsets of the port registers were measured on run 13 with
+offsets of the port registers were measured on run 15 with
 ``scripts/clocking_report.tcl``, from that script's own mean at SS, which
 equals the sign-off run's to 0.1 ps.
 
@@ -190,20 +192,20 @@ equals the sign-off run's to 0.1 ps.
      - Mean arrival at FF (ps)
      - Largest offset of a port register from the mean at SS (ps)
    * - clk_mod
-     - 258.2
-     - 191.2
-     - 155.9
-     - 3.4
+     - 258.5
+     - 191.4
+     - 156.2
+     - 5.2
    * - clk_dsp
-     - 232.2
-     - 174.0
-     - 143.5
-     - 2.3
+     - 227.8
+     - 171.0
+     - 141.0
+     - 3.8
    * - hclk
-     - 180.3
-     - 134.6
-     - 110.7
-     - 2.5
+     - 177.2
+     - 132.6
+     - 109.3
+     - 3.5
 
 Modes
 -----
@@ -286,7 +288,7 @@ The 16-cycle wait gives scan_en time to reach every scan flip-flop and every
 clock-gate SE pin before the first pulse. The capture SDC bounds scan_en by
 one scan_clk period (10 ns) from its launching edge to every SE pin and OCC
 synchronizer on clk_mod and clk_dsp, well inside the 19 periods (16.9 ns on
-clk_mod) before the first pulse. In run 13 scan_en reached its last SE pin
+clk_mod) before the first pulse. In run 15 scan_en reached its last SE pin
 1.76 ns after the port at SS, with 2.93 ns of slack against the bound
 (``scripts/clocking_report.tcl``, which leaves out the spare flip-flops,
 whose SE pins are tied low).
@@ -324,9 +326,13 @@ select 60 ps late, in which scan_en rises from 100 ps before to 10 ps after a
 functional clock rise in 5 ps steps. ``--broken wait``, ``--broken pulses``
 and ``--broken gate_se`` run the same checks on a copy with the wait, the
 pulse count or the gate's SE (back on scan_en alone) changed, which must fail.
-Run on the RTL of run 13, it gave exactly two pulses on the selected OCC and
-none on the other for each of the four capture requests, the first 19.0 to
-19.4 periods after the fall, and the wait and pulse copies failed.
+Run on the RTL of run 15, it gave exactly two pulses on the selected OCC and
+none on the other for each of the four capture requests, the first 19.6 to
+20.0 periods after the fall, and no pulse before the first scan_clk rise at
+any of the 23 offsets, with and without the late select. The first scan_clk
+pulse passed whole from 2.18 ns (clk_mod) and 2.43 ns (clk_dsp) after the
+scan_en rise, at the worst synchronizer phase. The three broken copies
+failed.
 
 Resets
 ------

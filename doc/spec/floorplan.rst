@@ -62,8 +62,9 @@ synth_units.txt`` of that run).
 
 Placement removes the tie cells and adds repair buffers, and the clock trees
 and hold buffers come on top of the placed count. The table is kept as the
-record of the sizing decision. The release 2.0 RTL, with IQ_SWAP, synthesizes
-to 50,461 cells and 7,391.9 um2, the SRAMs included, in run 13.
+record of the sizing decision. The release 2.2 RTL, with IQ_SWAP and
+BUS_ERROR, synthesizes to 50,496 cells and 7,393.7 um2, the SRAMs included,
+in run 15.
 
 Outline
 -------
@@ -81,17 +82,17 @@ W = 146.016 um and H = 116.910 um (the notch is 58.428 by 41.040 um, the core
 14,109.6 um2 and the die 17,070.7 um2). The chip's floorplan reserves that
 outline, so from release 2.0 it is held as it is, with the rows, the power
 grid, the SRAM places and the pin places that follow from it, and the
-starting utilization is reported instead of set. IQ_SWAP's cells take it from
-53.0% to 53.1% (7,492.1 um2 of cells and SRAMs in the synthesis of run 13). The
-die is drawn as the L itself, so the notch has no rows, no cells and no power
-grid, and it carries a routing obstruction on every layer as well. Signals
-route on M2 to M7.
+starting utilization is reported instead of set. The cells of IQ_SWAP and
+BUS_ERROR take it from 53.0% to 53.1% (7,493.9 um2 of cells and SRAMs in the
+synthesis of run 15). The die is drawn as the L itself, so the notch has no
+rows, no cells and no power grid, and it carries a routing obstruction on
+every layer as well. Signals route on M2 to M7.
 
 Regions and macros
 ------------------
 
 The regions follow the data flow, as given in the following table. The
-placement of run 13, spare cells and taps included, filled them as shown
+placement of run 15, spare cells and taps included, filled them as shown
 (``scripts/region_util.tcl`` on ``3_place.odb``).
 
 .. list-table::
@@ -108,11 +109,11 @@ placement of run 13, spare cells and taps included, filled them as shown
    * - north-west
      - above the notch
      - halfband 1 next to the corner, then halfband 2
-     - 59.9%
+     - 60.0%
    * - north
      - along the north edge
      - AHB slave, registers, hclk mux, test pins
-     - 63.4%
+     - 62.9%
    * - boundary
      - north-east of the inner corner
      - planned for the FIFO, now channel filter cells (see FIFO placement)
@@ -152,23 +153,23 @@ FIFO placement
 The asynchronous FIFO has no region of its own. The plan put it in the
 boundary region, between the two trees, but an exclusive fence there made
 global placement diverge (GPL-0305, run 02). The FIFO is therefore placed
-freely, and the boundary region holds channel filter cells instead (4,313 in
-run 13).
+freely, and the boundary region holds channel filter cells instead (4,320 in
+the placement of run 15).
 
-In the routed block of run 13 the FIFO's 2,447 cells lie north of the
-boundary region, from x = 50.2 to 81.9 um and from y = 81.5 to 111.5 um, with
-their centre at (66.4, 97.9) um. That box takes in the east end of the
+In the routed block of run 15 the FIFO's 2,447 cells lie north of the
+boundary region, from x = 49.4 to 82.3 um and from y = 87.8 to 110.2 um, with
+their centre at (66.1, 98.7) um. That box takes in the east end of the
 north-west region, the west half of the north region under the AHB slave and
 the north-west corner of the east region. The write side (the 486 flip-flops
 on clk_mod: storage words, write pointer and the synchronizers of the read
-pointer) is centred at (65.1, 97.5) um, 30.5 um east of the centre of halfband
+pointer) is centred at (64.7, 98.4) um, 30.3 um east of the centre of halfband
 2, which writes it. The read side (the 67 flip-flops on clk_dsp) is centred
-13.1 um further east, at (78.2, 101.6) um.
+13.9 um further east, at (78.6, 100.8) um.
 
 Because every path from one side to the other is bounded by one period of
 the capturing clock, with the clock latency ignored, and has no hold check,
 the distance to the channel filter costs only margin on those bounds. The
-worst slack of the paths into, across and out of the FIFO in run 13 is given
+worst slack of the paths into, across and out of the FIFO in run 15 is given
 in the following table. It was measured by ``scripts/fifo_report.tcl`` with
 the func constraints at SS on the final database and its extracted
 parasitics.
@@ -185,40 +186,40 @@ parasitics.
      - clk_mod to clk_dsp
      - 28
      - 1,017.25
-     - +675.9
+     - +675.7
    * - write pointer to its read-side synchronizer
      - clk_mod to clk_dsp
      - 5
      - 1,017.25
-     - +852.2
+     - +847.7
    * - write-side flush to its read-side synchronizer
      - clk_mod to clk_dsp
      - 1
      - 1,017.25
-     - +892.3
+     - +897.1
    * - read pointer to its write-side synchronizer
      - clk_dsp to clk_mod
      - 5
      - 888.88
-     - +662.9
+     - +667.9
    * - clk_dsp reset pipeline to the write-side synchronizer
      - clk_dsp to clk_mod
      - 1
      - 888.88
-     - +609.4
+     - +663.4
    * - halfband 2 into the FIFO, setup and hold
      - clk_mod
-     - 488
+     - 495
      - 888.88 (period)
-     - +271.9 and +47.6
+     - +199.3 and +49.1
    * - FIFO to the channel filter, setup and hold
      - clk_dsp
-     - 121
+     - 117
      - 1,017.25 (period)
-     - +386.4 and +39.1
+     - +421.6 and +51.3
 
 The endpoint counts include the scan inputs that the chains put behind
-halfband 2 and the FIFO. The smallest margin on a crossing bound, +609.4 ps,
+halfband 2 and the FIFO. The smallest margin on a crossing bound, +663.4 ps,
 is more than half of either period, so the FIFO is left where the placer
 puts it. The boundary region stays in the region report as a measure of how
 full that area is.
@@ -328,8 +329,12 @@ given in the following table (own script, extracted parasitics).
      - 21.8 / 291.2
      - 29.0 / 272.2
      - 282.9, inside the tree
+   * - Run 15
+     - 23.0 / 291.2
+     - 30.5 / 269.5
+     - 282.6, inside the tree
 
-The tree's own spread was 21 to 29 ps in runs 10, 11 and 13, and the rebuild's
+The skew was 21 to 31 ps in runs 10, 11, 13 and 15, and the rebuild's
 latest arrivals lay 7 and 27 ps beyond run 10's, up to about one delay buffer, so
 a skew of 21 to 45 ps at SS is to be expected between builds of one flow,
 against the 80 ps limit. Builds of one commit now repeat, so they give one
@@ -350,8 +355,8 @@ sets the shift time, is as short as the split allows. The plan's split of three
 chains on clk_mod and four on clk_dsp assumed the clk_dsp domain to be the
 larger one. The flop counts of the first synthesis showed the opposite, and
 the split is four chains on clk_mod, three on clk_dsp and one on hclk. The
-chains of run 13 are listed in the following table. They include the
-IQ_SWAP flip-flops, and the 78 spare flip-flops are on no chain.
+chains of run 15 are listed in the following table. They include the
+IQ_SWAP and BUS_ERROR flip-flops, and the 78 spare flip-flops are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -370,8 +375,8 @@ IQ_SWAP flip-flops, and the 78 spare flip-flops are on no chain.
      - 888, 889, 889
    * - 7
      - hclk
-     - 280
-     - 280
+     - 281
+     - 281
 
 The planned split would have given a longest chain of 1,135 flip-flops on
 clk_mod, against 889 on clk_dsp now.
@@ -454,13 +459,10 @@ trunks are already routed with their spacing, and the router otherwise
 marks their pin connections beside the rails. A mode that already has the
 margin leaves the database unchanged.
 
-Run 13 shows the same pattern on other ports. Its worst hold at global route
-was +12.7 ps at FF, and on the routed wires two scan input paths fell under
-the margin at FF: scan_in[5] into the first flip-flop of chain 5 at +0.1 ps
-in func, and scan_in[3] into the first flip-flop of chain 3 at +3.2 ps in
-shift. The func and shift rounds inserted one hold buffer each, and the
-capture round found +11.3 ps and inserted none. The final database has
-+11.5 ps of hold at FF under the flow's merged SDC.
+In run 15 the worst hold at global route was +14.0 ps at FF, and on the
+routed wires every endpoint kept the margin in all three modes, with
++10.2 ps at FF in each, so no round inserted a buffer. The final database
+has +10.2 ps of hold at FF under the flow's merged SDC.
 
 Repeatable builds
 -----------------
