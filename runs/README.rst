@@ -162,3 +162,12 @@ without taps.
      - 0
      - 94 to 0 after 19 iterations of the scratch route; 0 in the check of the spliced database
      - 7,717
+   * - 15
+     - release 2.2: BUS_ERROR in the RTL, configuration words taken in a fast reset, OCC gate SE on the synchronized scan_en (commits 40315f5 to the release 2.2 record)
+     - GDS, ECO (no hold buffer needed), full sign-off and release 2.2
+     - +21.1 / +171.8 (extracted)
+     - 0
+     - +10.2 in func, capture and shift (+22.6 at SS)
+     - 0
+     - 9,374 to 0 after iterations 0 to 4
+     - 7,722
