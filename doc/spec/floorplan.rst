@@ -426,7 +426,9 @@ Hold is repaired after the tree and again at global route with a margin of
      - Source
    * - Loss inside the block when the chip is timed flat
      - 6.0
-     - upper end of the 4 to 6 ps in the integration notes, Port timing
+     - allowance for hold lost when the chip times the block flat, taken
+       at the upper end of the 4 to 6 ps expected there (no flat run of
+       the chip was made)
    * - Loss from the global-route estimate to sign-off's extraction, worst build
      - 4.3
      - repair margin 5.0 against FF hold of +3.35 and +0.73 ps
