@@ -510,7 +510,7 @@ covers each. Run 14 is the change.
        together, changes nothing at the ports, and no mutant covers them.
        The proof in ``tests/formal/bus_error`` (``make formal``) shows that
        each of the three returns the same bit 2 on every STATUS read as the
-       patched design.
+       design as built.
    * - 37
      - ahb_hrdata has no enable flop in ASAP7, so its hold selection is in
        its D logic. The flag ORed with the STATUS select at the D pin of
@@ -538,7 +538,7 @@ covers each. Run 14 is the change.
        set.
        The proof in ``tests/formal/bus_error`` shows that a set one edge
        late, or one without the second-edge term, returns the same bit 2 on
-       every STATUS read as the patched design.
+       every STATUS read as the design as built.
 
 8 Faults in release 2.1
 =======================
