@@ -614,9 +614,9 @@ accept every listed outcome.
        may end OKAY. A CTRL or CANCEL write that ends OKAY is applied 3 to 4
        domain cycles after its OKAY edge, in reset or not, so the domain runs
        on the written value from its release on, or from then if the release
-       comes first. A COEF write
-       that ends with ERROR because of a clk_dsp reset may or may not have
-       written its coefficient, and writes no other.
+       comes first. A COEF write that ends with ERROR because of a clk_dsp
+       reset may or may not have written its coefficient, and writes no
+       other.
    * - hresetn during a transfer
      - The transfer is abandoned and the registers return to their reset
        values. A COEF write that had been sent is written zero, one or two
