@@ -10,8 +10,9 @@ Run 15: release 2.2, from the RTL, with two mends
 Release 2.2 mends two faults of release 2.1 in the RTL and is a new full
 layout run, from synthesis to the routed database, its views and the full
 sign-off. Release 2.1's metal-only edit is not carried over. It was built
-once, from a clean checkout of 40315f5, with ``make THREADS=12 signoff`` on
-an AMD EPYC host with 15 CPUs (1 h 42 min).
+twice from clean checkouts with ``make THREADS=12 signoff`` on an AMD EPYC
+host with 15 CPUs, first from 40315f5 (1 h 42 min) and then from a8c5b1e,
+whose build inputs are the same (1 h 45 min).
 
 Causes and mends
 ================
@@ -158,6 +159,16 @@ empty. ``scripts/own_checks.sh`` from that tree, with the new OCC
 simulation and its ``gate_se`` broken copy, passed: 47 checks, of which 24
 are broken copies that failed as they must.
 
+The second build, in ``/var/cache/monal_dfe_build/run15b/checkout`` at
+a8c5b1e, ran ``make THREADS=12 signoff`` with the recorded rows in place.
+It ended SIGNOFF PASS with 28 passed, the record check comparing 16 of 16
+figures (lock not applicable beside that checkout), and
+``scripts/own_checks.sh`` passed. Its stage digests equal the first
+build's at every stage. The final database, DEF, netlist, LEF, spare list
+and the nine Liberty views are equal byte for byte, the SPEF and the SDC
+views differ only in their date lines, and KLayout's comparison of the two
+GDS files found them equal.
+
 The following table gives the sign-off slack in ps (setup / hold) of the
 release 2.2 run.
 
@@ -228,8 +239,6 @@ The following table compares the sign-off figures with run 13's.
 What failed or went unchecked
 =============================
 
-- Release 2.2 was built once. Its repeatability rests on release 2.0's two
-  equal builds with the same flow, not on a second build of its own.
 - The LEF abstract was not compared with release 2.0's, whose routed
   database was not rebuilt. Release 2.0's global placement was rebuilt from
   d3b6f13 (``make THREADS=3 global``) instead, and the digest of its DEF

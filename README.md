@@ -37,7 +37,10 @@ tree with the same build, `signoff run signoff/monal_dfe.toml --record`
 ended SIGNOFF PASS (28 passed) and renewed `runs/signoff.csv`, `signoff run
 signoff/monal_dfe.toml --release` ended SIGNOFF PASS (29 passed, the record
 check comparing 16 figures), `signoff/pending` is empty, and
-`scripts/own_checks.sh` passed.
+`scripts/own_checks.sh` passed. A second clean build at a8c5b1e, whose build
+inputs are the same, ended SIGNOFF PASS with the record check comparing 16
+of 16 figures, passed the own checks, and gave equal digests at every stage
+and a byte-equal final database, netlist, DEF, LEF and Liberty views.
 
 **Builds.** Release 2.2 is built and signed off at main by `make signoff`.
 Release 2.1 (the BUS_ERROR metal-only change on release 2.0, run 14) is
@@ -166,8 +169,6 @@ ASAP7 platform under `$FLOW_HOME/platforms/asap7`, and Python 3 with NumPy.
 
 ## Open items and known weaknesses
 
-- Release 2.2 was built once. Its repeatability rests on release 2.0's
-  two equal builds with the same flow scripts.
 - The LEF abstract of release 2.2 was checked against its own DEF
   (`scripts/check_lef.py`) but not compared with release 2.0's, whose routed
   database was not rebuilt. The DEF's PINS section has the same digest as
